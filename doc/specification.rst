@@ -1,0 +1,365 @@
+MLSE detector slice
+===================
+
+The block detects PAM4 symbols on one real dimension of a 60 GBd
+dual-polarization 16QAM signal after the equalizer. It runs at 900 MHz
+(period 1111 ps) in ASAP7. Samples arrive eight to a beat and are stored in a
+sample buffer, which is read out in windows of 256 steps that overlap by the
+survivor depth D. Eight identical tiles each run one window at a time through
+a 4-state trellis with per-survivor noise prediction, one step per cycle.
+Their decisions and error samples are put back into stream order and leave
+eight lanes to a beat. A coefficient unit learns the noise predictor from the
+output errors. Configuration and status travel on a 16-bit register ring in
+their own clock domain.
+
+The ports, the register map and the behaviour at the ports are given in the
+interface document. This document gives the arithmetic, the window schedule
+and the physical plan. Every number that the testbench and the reference model
+need is stated once, here or there.
+
+Levels and parameters
+---------------------
+
+There are two levels. The top, ``mlse``, holds the feeder, the eight SRAMs,
+the output reorder, the coefficient unit and the ring station. The tile,
+``mlse_tile``, is hardened once and placed eight times as ``u_tile0`` to
+``u_tile7``, west to east.
+
+The survivor depth D is the parameter ``SURVIVOR_DEPTH`` in the package
+``mlse_pkg``. It may be 24, 32 or 40. It is 32 in this release. The window
+stride is S = 256 − D steps, which is also the payload of one window.
+
+=========================== ============ =====================================
+Quantity                    Value (D=32) Rule
+=========================== ============ =====================================
+window length               256 steps    fixed
+payload per window          224 steps    S = 256 − D
+buffer words per window     32           256 / 8
+stride in buffer words      28           S / 8
+result words per window     28           S / 8
+payload per cycle           7            8 · S / 256
+=========================== ============ =====================================
+
+Number formats
+--------------
+
+All arithmetic below is on integers. A value written as ``q`` units of 2⁻ᶠ is
+the integer ``q``. Division by a power of two written as ``>>`` is an
+arithmetic shift (floor). "Round half up" of ``v`` to ``f`` fewer fraction bits
+is ``(v + 2^(f−1)) >> f``.
+
+=============================== ==================================================
+Quantity                        Format
+=============================== ==================================================
+input sample x                  signed 8 bits, integer
+PAM4 levels                     −48, −16, +16, +48, symbol index 0 to 3 in that order
+post-filter coefficient α       unsigned 6 bits, α = A / 64
+filtered sample z               signed 9 bits, integer
+predictor coefficients p1, p2   signed 10 bits, 8 fraction bits, p = P / 256
+noise sample e (internal)       units of 2⁻², exact
+residual r                      integer, rounded half up
+branch metric                   unsigned 8 bits
+path metric                     unsigned 10 bits, modulo 1024
+output error                    signed 6 bits, integer
+=============================== ==================================================
+
+A level is written L(i) = 32·i − 48 for symbol index i, and m(i) = L(i) / 16,
+so m is −3, −1, 1 or 3.
+
+Stream and windows
+------------------
+
+The stream is the sequence of samples x(0), x(1), ... accepted at the input
+port, eight to a beat, lane 0 first. Sample n of the stream is lane n mod 8 of
+accepted beat n / 8. The stream starts again at zero when the core leaves
+reset.
+
+Window w covers stream steps S·w to S·w + 255. Its payload is its first S
+steps. Its last D steps only give the survivors their depth, and they are the
+first D steps of window w + 1. Because D is a multiple of 8, every window starts
+on a beat boundary and every payload fills whole output beats.
+
+The seed of window w is x(S·w − 1), the raw sample just before the window. The
+seed of window 0 is 0.
+
+Post-filter
+-----------
+
+The 1 + αD post-filter is applied to the raw samples of each window:
+
+.. code-block:: text
+
+   z(n) = x(n) + ((A · x(n−1) + 32) >> 6)
+
+where x(n−1) of the window's first step is its seed. The sum lies within
+−255 and 252 for every input, so the 9-bit saturation that the format allows
+for is never reached and is not built. The A used for a whole window is the one
+taken at the window's dispatch.
+
+Trellis
+-------
+
+Within a window the step index is k = 0 to 255 and z(k) is the filtered sample
+of step k. The trellis state after step k is the symbol a(k). The branch from
+state s′ = a(k−1) to state s = a(k) has the noise-free value
+L(s) + α·L(s′). In units of 2⁻² this is ``4·L(s) + A·m(s′)``, which is exact.
+
+Noise samples
+~~~~~~~~~~~~~
+
+Along a survivor with symbols a(·), the noise sample of step j, in units of
+2⁻², is
+
+.. code-block:: text
+
+   E(j) = 4·z(j) − 4·L(a(j)) − A·m(a(j−1))
+
+A window starts with no noise history: E(−1) = E(−2) = 0, and a(−1) is the
+start state of the survivor.
+
+Branch metric
+~~~~~~~~~~~~~
+
+For the branch s′ → s at step k, on the survivor of s′ whose predecessor is
+s″ = a(k−2) and whose symbol before that is s‴ = a(k−3), the residual in units
+of 2⁻¹⁰ is
+
+.. code-block:: text
+
+   N     = P1 · E(k−1) + P2 · E(k−2)
+   Rq    = 1024·z(k) − 1024·L(s) − 256·A·m(s′) − N
+   r     = (Rq + 512) >> 10
+   BM    = min(255, (r · r) >> 2)
+
+E(k−1) uses (s′, s″) and E(k−2) uses (s″, s‴). At step 0 the prediction N is 0.
+At step 1, E(k−2) = E(−1) = 0. The prediction itself is kept exact, so the
+residual is the only rounding point. Since BM saturates at 255 for |r| ≥ 32, the
+square needs only the 5-bit magnitude of r and an overflow flag.
+
+The term that depends on s‴ is P2 · A · m(s‴). It is one of four constants of
+the window, and s‴ is the decision of step k−2 for state s″. All other terms
+depend only on samples, levels and coefficients, so the 64 candidate metrics
+(s, s′, s″) of a step are computed ahead of the recursion, and the recursion
+picks 16 of them with the decisions of step k−1.
+
+Starting metrics
+~~~~~~~~~~~~~~~~
+
+Before step 0 the path metric of state s is
+
+.. code-block:: text
+
+   PM(s) = min(255, ((seed − L(s))²) >> 2)
+
+with the raw seed of the window. Starting with equal metrics would leave a(−1)
+free and make the first payload symbol of every window several times more
+error-prone than the rest.
+
+Add, compare, select
+~~~~~~~~~~~~~~~~~~~~
+
+At step k, for each state s, the candidate of predecessor s′ is
+PM(s′) + BM(s′ → s), modulo 1024. The new PM(s) is the smallest candidate, and
+its predecessor is the decision of step k for state s. Candidates are compared
+modulo 1024: c1 is smaller than c2 when (c1 − c2) mod 1024 ≥ 512. Among equal
+candidates the lowest predecessor index wins. Path metrics of one step lie
+within 255 + 255 of each other, so the modulo comparison is exact.
+
+Survivors and decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivors are held by register exchange. After step k the survivor of state s
+holds a(k−1) down to a(k−D), D symbols of 2 bits. On the update at step k the
+survivor of s becomes the decision of s followed by the first D−1 entries of the
+chosen predecessor's survivor.
+
+The best state after step k is the state with the smallest path metric, the
+lowest index among equal ones, compared modulo 1024 as above. The decision for
+step j = k − D is the oldest entry of the best state's survivor after step k.
+So the decisions of the payload steps 0 to S−1 are read after steps D to 255.
+
+Output error
+~~~~~~~~~~~~
+
+The error sample of payload step j uses the decided symbols â:
+
+.. code-block:: text
+
+   Eo(j) = 4·z(j) − 4·L(â(j)) − A·m(â(j−1))
+   err(j) = max(−32, min(31, (Eo(j) + 2) >> 2))
+
+For j = 0, â(−1) is the state with the smallest starting metric (the lowest
+index among equal ones), which is the PAM4 level nearest the seed. For j ≥ 1,
+â(j−1) is the decision of step j−1. The filtered samples wait for their decision
+in a delay line D steps deep.
+
+Decision code
+~~~~~~~~~~~~~
+
+Decisions leave Gray coded, as the FEC demapper expects:
+
+======== ======== ======
+level    index    code
+======== ======== ======
+−48      0        00
+−16      1        01
++16      2        11
++48      3        10
+======== ======== ======
+
+Throughput and scheduling
+-------------------------
+
+Window w runs on tile w mod 8. A tile is given one buffer word (eight filtered
+samples) every eight cycles, in the cycles where the cycle count mod 8 equals
+its index, and runs one step per cycle. A tile starts its next window in its
+first read slot after the last read of its previous window, as soon as that
+window is ready, so a ready tile takes the next window with no idle cycle. A
+window is ready when all 32 of its words have been written.
+
+At the maximum input rate the tiles are busy every cycle, and the block delivers
+8 · S / 256 payload decisions per cycle (7 at D = 32, 6.3 GSym/s). Note that the
+starts of windows w and w + 1 are not a fixed number of cycles apart, since each
+tile has its own read phase. Windows are still dispatched in index order: windows
+become ready in order, and a tile's slot follows the previous tile's slot by one
+cycle, so by induction the dispatch of window w + 1 is always later than that of
+window w.
+
+Sample buffer
+-------------
+
+Four 256x64 single-port SRAMs form one circular buffer of 1024 words,
+interleaved by word address mod 4. Word n of the stream (beat n) is stored at
+address n mod 1024, in bank n mod 4. Each cycle the read side issues at most
+one read, for the tile whose slot it is. Reads have priority over writes.
+
+Accepted beats wait in a write queue of four entries. Each cycle the oldest
+queued beat whose bank differs from the read bank of that cycle is written. A
+beat is registered at the port in the cycle in which it is presented and can be
+written to the SRAM in the next cycle at the earliest. A search over all read
+phases at one beat per cycle, for D = 24, 32 and 40, gives at most three queued
+beats after a write and four with the arriving beat, so four entries are enough.
+At D = 32 the stride is 28 words, so all eight reads of one round fall in one
+bank when the tiles run in step, and the two oldest queued beats (n and n + 4)
+can both be in that bank.
+
+A beat that would overwrite a word that a window not yet fully read still needs
+is discarded and sets the sticky overflow status bit. The input contract
+(interface document) keeps this from happening.
+
+Seeds and the post-filter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer keeps raw samples, and the post-filter sits on the read path. The
+previous sample of the first word of a window is its seed. A seed queue is
+filled at write time with the last sample of the word before each window start.
+After reset it holds one entry of zero, the seed of window 0, so every later
+window pops its own seed. The seed also goes to the tile, for its starting
+metrics. The filtered word (8 × 9 = 72 bits) is broadcast to all tiles, and the
+addressed tile loads it.
+
+Output reorder
+--------------
+
+Each tile returns one result word of eight {decision, error} results every
+eight steps. The result words of a tile leave in its own phase, so at most one
+result word is written per cycle. Four 128x64 two-port SRAMs form a 512-word
+reorder buffer, interleaved by address mod 4. Result word j of window w is
+stored at address (S/8 · w + j) mod 512. The output reads the next word in
+stream order once it has been written in an earlier cycle, never in the same
+cycle, and sends it as one beat. The output is not back-pressured.
+
+Coefficient unit
+----------------
+
+The unit takes the output errors in stream order. Block b is the 65,536 errors
+of stream steps 65536·b to 65536·b + 65535, which are output beats 8192·b to
+8192·b + 8191. Over each block it accumulates, in flops,
+
+.. code-block:: text
+
+   R0 = Σ err(n)²                  over all n in the block
+   R1 = Σ err(n)·err(n−1)          over n and n−1 both in the block
+   R2 = Σ err(n)·err(n−2)          over n and n−2 both in the block
+
+R0 needs 27 bits unsigned, R1 and R2 28 bits signed. No product reaches into the
+previous block.
+
+Levinson solve
+~~~~~~~~~~~~~~
+
+When a block ends, the unit solves the order-2 predictor while the next block
+accumulates. Reflection coefficients carry 16 fraction bits. Division is of
+magnitudes, truncated, with the sign applied after.
+
+.. code-block:: text
+
+   if R0 = 0 or |R1| ≥ R0:  keep the previous set, set the singular status bit
+   K1  = sign(R1) · ((|R1| · 2^16) div R0)
+   K1  = clamp(K1, −65280, 65280)
+   Q   = (K1 · R1) >> 16               (K1·R1 ≥ 0)
+   E1  = R0 − Q
+   M2  = R2 − Q
+   K2  = sign(M2) · ((|M2| · 2^16) div E1), or ±65280 when |M2| ≥ E1
+   K2  = clamp(K2, −65280, 65280)
+   P1  = (K1 · (65536 − K2) + 2^23) >> 24
+   P2  = (K2 + 128) >> 8
+
+65280 is 1 − 2⁻⁸ in 16 fraction bits. With these roundings E1 ≥ 1 whenever
+|R1| < R0, so the condition E1 ≤ 0 is covered by |R1| ≥ R0 and needs no check of
+its own. The clamps bound |P1| by 509 and |P2| by 255, so the results always fit
+the signed 10-bit format and no saturation is built.
+
+Application
+~~~~~~~~~~~
+
+Let we(b) be the window whose payload holds the last step of block b,
+we(b) = (65536·(b+1) − 1) div S. The learned set of block b is applied from
+window we(b) + 16 on. The solve takes at most 128 cycles from the block's last
+output beat, and a tile runs window we(b) + 8 for 256 cycles between the end of
+window we(b) and the dispatch of window we(b) + 16, so the set is normally ready
+in time. If it is not, that dispatch waits for it, so the output never depends on
+the input timing. A singular block leaves the learned set as it was.
+
+The learned set is used only in learn mode (see the CTRL register). The solve
+runs in both modes, and the last learned set can be read in status.
+
+Configuration
+-------------
+
+α, p1, p2 and the mode are written into holding registers on the ring side and
+take effect with a commit. The set crosses into ``clk`` as one held word by a
+request and acknowledge handshake. The core applies a committed set from the
+next window dispatched after it arrives, and status reports the index of that
+window. Between dispatches a later commit replaces an earlier one, so the last
+commit wins. The window's predictor coefficients are p1 and p2 of the last
+committed set in fixed mode, and the applied learned set in learn mode. α always
+comes from the committed set. Both are taken together at dispatch, so one window
+never mixes two settings.
+
+After a core reset the set is α = 0, p1 = p2 = 0, fixed mode, and the learned set
+is p1 = p2 = 0.
+
+Clocks and resets
+-----------------
+
+================ ========== ========== ==============================
+clock            func       shift      source
+================ ========== ========== ==============================
+``clk``          1111 ps    10 ns      port ``clk``
+``ring_clk``     10 ns      10 ns      port ``ring_clk``
+================ ========== ========== ==============================
+
+The two clocks are asynchronous. Every functional flop has a synchronous reset or
+none. Each reset port goes through a two-flop synchronizer in its own domain, so
+all flops can be scan flops. The core's internal reset lasts 16 cycles after the
+synchronizer releases it, which is long enough to reach the tile port registers
+and every flop behind them. It forces every clock gate open, because a gate
+closed during reset would leave its flops unreset. Gate enables come only from
+flops outside the group that they gate.
+
+Scan is full, with separate chains for ``clk`` and ``ring_clk``. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with the test enable on
+``scan_en``. They gate each tile's datapath while it has no window, the
+coefficient solver while idle, and wide register groups by their load enables.
+The SRAM chip enables are held off while ``scan_en`` is high.
