@@ -189,7 +189,9 @@ The error sample of payload step j uses the decided symbols â:
    err(j) = max(−32, min(31, (Eo(j) + 2) >> 2))
 
 For j = 0, â(−1) is the state with the smallest starting metric (the lowest
-index among equal ones), which is the PAM4 level nearest the seed. For j ≥ 1,
+index among equal ones), which is the PAM4 level nearest the seed. Note that the
+seed of window 0 is 0, which is no PAM4 level, so with A other than 0 the first
+error of the stream is not zero even on noise-free input. For j ≥ 1,
 â(j−1) is the decision of step j−1. The filtered samples wait for their decision
 in a delay line D steps deep.
 
@@ -305,7 +307,9 @@ magnitudes, truncated, with the sign applied after.
    P1  = (K1 · (65536 − K2) + 2^23) >> 24
    P2  = (K2 + 128) >> 8
 
-65280 is 1 − 2⁻⁸ in 16 fraction bits. With these roundings E1 ≥ 1 whenever
+65280 is 1 − 2⁻⁸ in 16 fraction bits. A constant error is not singular under
+these sums, because R1 has one product fewer than R0, so |R1| < R0. The clamps
+then give K1 = 65280 and K2 = 65025, which are finite and well defined. With these roundings E1 ≥ 1 whenever
 |R1| < R0, so the condition E1 ≤ 0 is covered by |R1| ≥ R0 and needs no check of
 its own. The clamps bound |P1| by 509 and |P2| by 255, so the results always fit
 the signed 10-bit format and no saturation is built.

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers who had no part in
+it and worked concrete cases through it. Each finding below was fixed in the
+plan and in this specification. The last column names the test or run of this
+repository that covers it. Bench runs are named by their plusargs (for example
+``test=workload``), and model tests by their pytest name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With equal starting metrics the symbol before a window is free. At
+       α = 0.5, z = 40 fits both (48, 16) and (−16, 48), so the first payload
+       symbol of every window errs several times more often than the rest.
+     - serious
+     - The seed x(−1) goes to the tile with ``win_start``, and the starting
+       metric of state s is min(255, (x(−1) − s)² >> 2).
+     - ``test_first_symbol_error_rate`` (model, with noise, against a variant
+       with equal starting metrics), and bench ``test=workload`` bit-exact
+       across every window start
+   * - DR-2
+     - A rule of one dispatch every 32 cycles forces gaps of 33 cycles, which
+       gives 6.79 decisions per cycle at D = 32 and overflows the buffer.
+     - serious
+     - Window w runs on tile w mod 8 and starts in the tile's first read slot
+       after its previous window, with no spacing rule.
+     - bench ``test=workload`` (``FIGURE payload_per_cycle`` at the maximum
+       rate, no overflow), and the goal ``throughput_ratio`` of the top's
+       sign-off configuration
+   * - DR-3
+     - Noise-free input gives R0 = R1 = R2 = 0, and a constant error gives
+       k1 = 1 and E1 = 0. A divider's all-ones result then loads arbitrary
+       coefficients.
+     - serious
+     - All sums run over one block. If R0 = 0 or |R1| ≥ R0 the previous set is
+       kept and a status bit is set. k1 and k2 are clamped to ±(1 − 2⁻⁸), and
+       every width and rounding is specified. Because all sums run over one
+       block, R1 has one product fewer than R0, so a constant error gives
+       |R1| < R0 and the clamps, not the singular rule, bound the result
+       (P1 = 2, P2 = 254 for an offset of 3).
+     - bench ``test=noise_free`` and ``test=const_error`` (each through a
+       coefficient update, status checked), and the model's Levinson tests
+   * - DR-4
+     - Window 0 had no seed, so every later window popped the next window's
+       seed.
+     - serious
+     - After reset the seed queue holds one zero entry, the seed of window 0.
+     - bench ``test=core_reset`` (bit-exact across window starts after each
+       reset) and ``test=workload``
+   * - DR-5
+     - A clock gate closed by the first reset edge keeps its flops from being
+       reset, so a tile stays frozen mid-window.
+     - serious
+     - The internal reset forces every clock gate open and lasts 16 cycles.
+       Gate enables come from flops outside the gated group.
+     - bench ``test=core_reset`` (reset in mid-traffic and from idle), and
+       the gate-level simulation from random starts of the sign-off run
+   * - DR-6
+     - A station reset between a header and its data word shifts every later
+       frame by one word.
+     - serious
+     - Frames are exactly two valid words between idle cycles. Anything else
+       is dropped and counted, and a frame cut by a reset is dropped.
+     - bench ``test=ring_reset`` and ``test=registers``
+   * - DR-7
+     - The loop from the decision of step k−2 with a three-input add was
+       about 250 ps longer than the recursion.
+     - serious
+     - The decision-independent terms are added one stage earlier, so the
+       loop holds only the 4:1 choice, a two-input add, magnitude, square and
+       saturation.
+     - placed timing of ``mlse_tile`` at SS (runs/), with the recursion as
+       the worst path class
+   * - DR-8
+     - 59% of a core sized from the synthesized area grows to 69 to 79% once
+       scan, taps, the tree and repair buffers are in.
+     - serious
+     - The core is sized from the routed area, first estimated as the
+       synthesized area × 1.07 × 1.16 / 0.59, and re-derived from the first
+       full pass.
+     - the floorplan check on the placed tile (``make check-floorplan``),
+       and on the routed tile once it is built
+   * - DR-9
+     - p1 and p2 written by two frames can be split over windows, or the
+       second write is lost during the first handshake.
+     - moderate
+     - Holding registers and a commit. The set crosses as one word, the last
+       commit wins, and status gives the first window that uses it.
+     - bench ``test=commit`` (back to back and in mid-traffic)
+   * - DR-10
+     - 40% of 10 ns gave the ring ports 4.0 ns in shift mode, short of 4.5 ns,
+       and the scan ports had no budget in the functional mode.
+     - moderate
+     - ``ring_*`` at 4.5 ns and ``scan_*`` at 40% of their clock in both modes.
+     - ``signoff run --early`` of both levels in CI (sdc check in both modes)
+   * - DR-11
+     - At D = 32 all eight reads of a round fall in one bank, and the two
+       oldest queued words can share it, so the stated write-queue argument
+       was false.
+     - minor
+     - A search over all read phases bounds the queue at three after a write
+       and four with the arriving beat. A beat is written one cycle after it
+       arrives at the earliest.
+     - bench ``test=one_bank``
