@@ -128,18 +128,26 @@ addr    name              access contents
                                  bits 15 to 8 COMMIT_COUNT, commits taken by the core mod 256
 0x09    APPLIED_WINDOW    RO     index mod 65536 of the first window that used the last
                                  committed set
-0x0A    LEARNED_P1        RO     bits 9 to 0: p1 of the last learned set
-0x0B    LEARNED_P2        RO     bits 9 to 0: p2 of the last learned set
+0x0A    LEARNED_P1        RO     bits 9 to 0: p1 of the newest solved set
+0x0B    LEARNED_P2        RO     bits 9 to 0: p2 of the newest solved set
 0x0C    BLOCK_COUNT       RO     error blocks solved mod 65536, singular ones included
-0x0D    DROP_COUNT        RO     malformed frames dropped mod 65536
+0x0D    DROP_COUNT        RO     runs of valid words dropped mod 65536
 ======= ================= ====== ========================================================
 
 CTRL, ALPHA, P1 and P2 are holding registers on the ring side. They change
 nothing in the core until a commit. STATUS to BLOCK_COUNT are a snapshot of the
 core, which crosses into the ring domain continually. A new snapshot is taken
 within 8 ``ring_clk`` cycles after the previous one arrived, so a read shows the
-core as it was at most about 16 ``ring_clk`` cycles before. DROP_COUNT belongs to
-the ring domain.
+core as it was at most about 16 ``ring_clk`` cycles before. The snapshot
+registers have no reset. They read as unknown after power-up until the first
+snapshot arrives, a few ``ring_clk`` cycles after both resets have ended, and a
+ring reset alone leaves the last snapshot in place. APPLIED_WINDOW reads zero
+until the first set with LOAD is applied. LEARNED_P1 and LEARNED_P2 show the
+newest set that a non-singular block gave, whether or not it is applied yet.
+
+DROP_COUNT belongs to the ring domain. It counts each dropped run of valid
+words once, when the idle cycle after it arrives while the station is out of
+reset, so a run that began during a reset and ends after it is counted.
 
 Commits
 ~~~~~~~
@@ -151,7 +159,10 @@ pending set, and a later commit replaces the pending one, so the last commit
 wins. The core counts each set it takes in COMMIT_COUNT. A set with LOAD is
 applied from the next window dispatched after it is taken, and APPLIED_WINDOW
 gives that window. Between two dispatches a later set replaces an earlier one.
-A set with CLEAR clears OVERFLOW and SINGULAR when it is taken.
+A set with CLEAR clears OVERFLOW and SINGULAR when it is taken. An overflow or
+a singular block in the same cycle leaves its bit set. A set with CLEAR alone
+counts in COMMIT_COUNT and is not applied. A write to COMMIT with neither bit
+set does nothing.
 
 Resets
 ------
@@ -162,7 +173,9 @@ can be reset alone. Its clock must run while its reset is low.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` low resets every ``clk`` flop. Count as edge 0 the first rising edge
+``rst_n`` low resets every ``clk`` flop except the status snapshot and its
+acknowledge, so that a core reset cannot change a snapshot that the ring side is
+still copying. Count as edge 0 the first rising edge
 of ``clk`` at which ``rst_n`` is high. The first beat that can be accepted is
 the one presented at edge 18. Beats at edges 0 to 17 are ignored and are not
 part of the stream. The stream, the window count and the error blocks start

@@ -188,8 +188,11 @@ The error sample of payload step j uses the decided symbols â:
    Eo(j) = 4·z(j) − 4·L(â(j)) − A·m(â(j−1))
    err(j) = max(−32, min(31, (Eo(j) + 2) >> 2))
 
-For j = 0, â(−1) is the state with the smallest starting metric (the lowest
-index among equal ones), which is the PAM4 level nearest the seed. Note that the
+For j = 0, â(−1) is the PAM4 level nearest the seed, the lower one where two
+are equally near (seed ≤ −32 gives −48, −32 < seed ≤ 0 gives −16,
+0 < seed ≤ 32 gives +16 and seed > 32 gives +48). Note that this is not the
+state with the smallest starting metric when |seed| ≥ 80, where all four
+starting metrics saturate at 255. Note that the
 seed of window 0 is 0, which is no PAM4 level, so with A other than 0 the first
 error of the stream is not zero even on noise-free input. For j ≥ 1,
 â(j−1) is the decision of step j−1. The filtered samples wait for their decision
@@ -284,7 +287,8 @@ of stream steps 65536·b to 65536·b + 65535, which are output beats 8192·b to
    R1 = Σ err(n)·err(n−1)          over n and n−1 both in the block
    R2 = Σ err(n)·err(n−2)          over n and n−2 both in the block
 
-R0 needs 27 bits unsigned, R1 and R2 28 bits signed. No product reaches into the
+R0 needs 27 bits unsigned. |R1| and |R2| are at most 1024 · 65535, below 2²⁶,
+so R1 and R2 need 27 bits signed. No product reaches into the
 previous block.
 
 Levinson solve

@@ -210,6 +210,11 @@ def start_metrics(seeds):
     return np.minimum(BRANCH_MAX, (distance * distance) >> 2)
 
 
+def nearest_level(seeds):
+    """Index of the level nearest each seed, lowest index among equally near ones."""
+    return np.argmin(np.abs(seeds[:, None] - LEVELS[None, :]), axis=-1)
+
+
 def modulo_argmin(metrics):
     """Index of the smallest metric along the last axis, modulo 1024, lowest index on ties."""
     difference = (metrics - metrics[..., :1]) & METRIC_MASK
@@ -228,7 +233,7 @@ def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False):
         metrics = np.zeros((count, 4), dtype=np.int64)
     else:
         metrics = start_metrics(seeds)
-    first_previous = modulo_argmin(metrics)
+    first_previous = nearest_level(seeds)
 
     survivors = np.zeros((count, 4, depth), dtype=np.int64)
     decisions_1 = np.zeros((count, 4), dtype=np.int64)

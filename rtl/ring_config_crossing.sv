@@ -1,0 +1,85 @@
+// Configuration crossing into clk
+
+module ring_config_crossing (
+  input  logic        ring_clk,
+  input  logic        station_rst_n,
+  input  logic        commit,
+  input  logic [28:0] commit_set,
+  output logic        busy,
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        cfg_valid,
+  output logic [28:0] cfg_word
+);
+
+  // keep the pending set and the one in flight
+  // The set in flight has no reset, so a ring reset cannot change it while the
+  // core may still be taking it.
+  logic        pending;
+  logic [28:0] pending_set;
+  logic [28:0] held_set;
+  logic        request;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic        launch;
+
+  synchronizer u_acknowledge_sync (
+    .clk (ring_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  assign launch = pending & ~request & ~acknowledge_seen;
+  assign busy = pending | request | acknowledge_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (!station_rst_n) begin
+      pending <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      pending <= commit | (pending & ~launch);
+      request <= launch | (request & ~acknowledge_seen);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (commit) begin
+      pending_set <= commit_set;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (launch) begin
+      held_set <= pending_set;
+    end
+  end
+
+  // take the set in clk
+  logic request_seen;
+  logic take;
+
+  synchronizer u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  assign take = request_seen & ~acknowledge & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+      cfg_valid <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+      cfg_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      cfg_word <= held_set;
+    end
+  end
+
+endmodule
