@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=overflow",
-      "+test=registers"
+      "+test=registers",
+      "+test=window_start"
     ]
   },
   "spec": "doc/specification.rst",

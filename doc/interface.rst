@@ -54,7 +54,7 @@ is low. Lane 0 is the earliest sample of the beat.
 
 The input must keep to a burst bound. Over any interval of N cycles the number
 of beats is at most N · S / 256 + B, with S = 256 − D and B = 256 beats. At
-D = 32 the average rate is then at most 7 beats in 8 cycles. The sample buffer
+D = 24 the average rate is then at most 29 beats in 32 cycles. The sample buffer
 holds the bound with room to spare. A beat that would overwrite a sample that a
 window still needs is discarded, and it sets the sticky OVERFLOW status bit.
 The stream after such a beat no longer matches the model.

@@ -26,18 +26,19 @@ the output reorder, the coefficient unit and the ring station. The tile,
 ``u_tile7``, west to east.
 
 The survivor depth D is the parameter ``SURVIVOR_DEPTH`` in the package
-``mlse_pkg``. It may be 24, 32 or 40. It is 32 in this release. The window
+``mlse_pkg``. It may be 24, 32 or 40. It is 24 in this release, the allowed value whose tile came nearest the
+planned 22,000 cells at the first synthesis (runs/ records the counts). The window
 stride is S = 256 − D steps, which is also the payload of one window.
 
 =========================== ============ =====================================
-Quantity                    Value (D=32) Rule
+Quantity                    Value (D=24) Rule
 =========================== ============ =====================================
 window length               256 steps    fixed
-payload per window          224 steps    S = 256 − D
+payload per window          232 steps    S = 256 − D
 buffer words per window     32           256 / 8
-stride in buffer words      28           S / 8
-result words per window     28           S / 8
-payload per cycle           7            8 · S / 256
+stride in buffer words      29           S / 8
+result words per window     29           S / 8
+payload per cycle           7.25         8 · S / 256
 =========================== ============ =====================================
 
 Number formats
@@ -223,7 +224,7 @@ window is ready, so a ready tile takes the next window with no idle cycle. A
 window is ready when all 32 of its words have been written.
 
 At the maximum input rate the tiles are busy every cycle, and the block delivers
-8 · S / 256 payload decisions per cycle (7 at D = 32, 6.3 GSym/s). Note that the
+8 · S / 256 payload decisions per cycle (7.25 at D = 24, 6.5 GSym/s). Note that the
 starts of windows w and w + 1 are not a fixed number of cycles apart, since each
 tile has its own read phase. Windows are still dispatched in index order: windows
 become ready in order, and a tile's slot follows the previous tile's slot by one

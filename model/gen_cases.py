@@ -20,16 +20,29 @@ GAIN = 6.0
 BURST_RATE = 0.005
 BURST_SCALE = 5.0
 
+TILES = 8
+STATES = 4
+METRIC_BITS = 8
+START_NOISE = 3.0
+START_HEAD = 3
+START_HEAD_SPAN = 96
+START_FAR = 80
+START_BATCH = 400
+START_BATCHES = 24
+START_SPARE = 4
+START_ATTEMPTS = 4
+
 # name: (seed, beats, setting, signal)
 CASES = {
     "workload": (1001, 20000, model.Setting(38, 64, -32, True), "noise"),
-    "short": (1002, 3000, model.Setting(38, 77, -26, False), "noise"),
+    "short": (1002, 4500, model.Setting(38, 77, -26, False), "noise"),
     "noise_free": (1003, 9500, model.Setting(0, 0, 0, True), "clean"),
     "const_error": (1004, 9500, model.Setting(0, 0, 0, True), "offset"),
     "commit": (1005, 4000, model.Setting(38, 77, -26, False), "noise"),
     "commit_b": (1005, 4000, model.Setting(20, -51, 38, False), "noise"),
     "reset_pre": (1006, 1500, model.Setting(44, 26, -13, False), "noise"),
     "reset_post": (1007, 2000, model.Setting(30, -20, 51, False), "noise"),
+    "window_start": (1008, None, model.Setting(63, 90, -60, False), "start"),
 }
 
 
@@ -53,6 +66,171 @@ def stimulus(seed, beats, signal):
     return symbols, samples
 
 
+# Starting metric search
+
+def start_candidates(rng, count):
+    """Independent windows whose first steps leave the start state in doubt."""
+    symbols = rng.integers(0, 4, (count, model.WINDOW_STEPS))
+    raw = model.LEVELS[symbols] + rng.normal(0.0, START_NOISE, symbols.shape)
+
+    # Draw seeds of magnitude 80 or more (all four metrics saturate), near a level or near a midpoint
+    kind = rng.integers(0, 4, count)
+    far = rng.integers(START_FAR, 128, count) * np.where(rng.random(count) < 0.5, -1, 1)
+    level = model.LEVELS[rng.integers(0, 4, count)] + rng.integers(-2, 3, count)
+    middle = np.array([-32, 0, 32])[rng.integers(0, 3, count)] + rng.integers(-2, 3, count)
+    seeds = np.where(kind < 2, far, np.where(kind == 2, level, middle))
+
+    # Spread the first samples evenly over the levels and the boundaries between them
+    raw[:, :START_HEAD] = rng.integers(-START_HEAD_SPAN, START_HEAD_SPAN + 1, (count, START_HEAD))
+    raw = np.clip(np.rint(raw), -128, 127).astype(np.int64)
+    return raw, np.clip(seeds, -128, 127).astype(np.int64)
+
+
+def flip_table(raw, seeds, setting, depth, flips):
+    """Windows by state and bit: True where the flip changes the window's output."""
+    count = seeds.size
+    alpha = np.full(count, setting.alpha)
+    p1 = np.full(count, setting.p1)
+    p2 = np.full(count, setting.p2)
+    z = model.post_filter(raw, seeds, alpha)
+    decisions, errors, _ = model.run_windows(z, seeds, alpha, p1, p2, depth)
+    table = np.zeros((count, STATES, METRIC_BITS), dtype=bool)
+    for state, bit in flips:
+        flipped, flipped_errors, _ = model.run_windows(z, seeds, alpha, p1, p2, depth,
+                                                       start_flip=(state, bit))
+        changed = np.any(flipped != decisions, axis=1) | np.any(flipped_errors != errors, axis=1)
+        table[:, state, bit] = changed
+    return table
+
+
+def stream_flip_table(samples, setting, depth):
+    """Windows of a whole stream by state and bit: True where the flip changes the output."""
+    base = model.run(samples, [(0, setting)], depth)
+    words = base.stride // model.LANES
+    beats = base.beats().reshape(base.windows, words)
+    table = np.zeros((base.windows, STATES, METRIC_BITS), dtype=bool)
+    for state in range(STATES):
+        for bit in range(METRIC_BITS):
+            flipped = model.run(samples, [(0, setting)], depth, start_flip=(state, bit))
+            table[:, state, bit] = np.any(flipped.beats().reshape(base.windows, words) != beats, axis=1)
+    return table
+
+
+def tile_coverage(table):
+    """Tiles by state and bit: True where some window of the tile shows the flip."""
+    coverage = np.zeros((TILES, STATES, METRIC_BITS), dtype=bool)
+    for tile in range(TILES):
+        coverage[tile] = np.any(table[tile::TILES], axis=0)
+    return coverage
+
+
+def assemble(hits):
+    """Pool windows for windows 1 on, until every tile shows every flip.
+
+    Each window goes to the pool window that covers most of what its tile
+    still misses, with rare flips weighted up. Window 0 and the windows of a
+    complete tile take the least useful pool window. Returns None when the
+    pool runs short for a tile.
+    """
+    count = hits.shape[0]
+    flat = hits.reshape(count, -1)
+    weights = 1.0 / np.maximum(1, flat.sum(axis=0))
+    value = flat @ weights
+    missing = np.ones((TILES, STATES * METRIC_BITS), dtype=bool)
+    used = np.zeros(count, dtype=bool)
+
+    # Take a filler for window 0, whose seed is always 0
+    order = [int(np.argmin(value))]
+    used[order[0]] = True
+    while missing.any():
+        tile = len(order) % TILES
+        if missing[tile].any():
+            score = (flat & missing[tile]) @ weights
+            score[used] = -1.0
+            pick = int(np.argmax(score))
+            if score[pick] <= 0.0:
+                return None
+        else:
+            spare = np.where(used, np.inf, value)
+            pick = int(np.argmin(spare))
+        used[pick] = True
+        missing[tile] &= ~flat[pick]
+        order.append(pick)
+    return order
+
+
+def start_stream(raw, seeds, order, depth):
+    """Chain pool windows into one stream, each with its own seed and first S - 1 steps."""
+    stride = model.WINDOW_STEPS - depth
+    samples = np.zeros(stride * (len(order) - 1) + model.WINDOW_STEPS, dtype=np.int64)
+    for window, index in enumerate(order):
+        start = stride * window
+        if window > 0:
+            samples[start - 1] = seeds[index]
+        length = model.WINDOW_STEPS if window == len(order) - 1 else stride - 1
+        samples[start:start + length] = raw[index, :length]
+    return samples
+
+
+def start_stimulus(seed, setting, depth):
+    """Stream in which every tile shows a flip of every bit of every starting metric."""
+    rng = np.random.default_rng(seed)
+    everything = [(state, bit) for state in range(STATES) for bit in range(METRIC_BITS)]
+    pool_raw = np.zeros((0, model.WINDOW_STEPS), dtype=np.int64)
+    pool_seeds = np.zeros(0, dtype=np.int64)
+    pool_hits = np.zeros((0, STATES, METRIC_BITS), dtype=bool)
+    for attempt in range(START_ATTEMPTS):
+        # Grow the pool until each flip shows in enough windows for all tiles
+        wanted = TILES + START_SPARE * (attempt + 1)
+        for _ in range(START_BATCHES):
+            counts = pool_hits.sum(axis=0)
+            flips = [(state, bit) for state, bit in everything if counts[state, bit] < wanted]
+            if not flips:
+                break
+            raw, seeds = start_candidates(rng, START_BATCH)
+            pool_raw = np.concatenate([pool_raw, raw])
+            pool_seeds = np.concatenate([pool_seeds, seeds])
+            pool_hits = np.concatenate([pool_hits, flip_table(raw, seeds, setting, depth, flips)])
+        counts = pool_hits.sum(axis=0)
+        state, bit = np.unravel_index(np.argmin(counts), counts.shape)
+        print(f"  pool of {pool_seeds.size} windows, rarest flip (state {state}, bit {bit}) "
+              f"in {counts.min()} of them")
+        order = assemble(pool_hits)
+        if order is None:
+            print(f"  attempt {attempt}: the pool runs short for a tile")
+            continue
+
+        # Check the chained windows, whose tails now hold the next window's start
+        samples = start_stream(pool_raw, pool_seeds, order, depth)
+        table = stream_flip_table(samples, setting, depth)
+        coverage = tile_coverage(table)
+        print(f"  attempt {attempt}: {len(order)} windows, "
+              f"{np.count_nonzero(coverage)} of {coverage.size} flips seen by tile, state and bit")
+        if coverage.all():
+            return samples, table
+        for window, index in enumerate(order[1:], start=1):
+            pool_hits[index] = table[window]
+    raise SystemExit(f"window_start: no stream shows every flip after {START_ATTEMPTS} attempts")
+
+
+def report_start(samples, table, depth):
+    """Print the flip coverage of a window_start stream and stop when it is incomplete."""
+    coverage = tile_coverage(table)
+    _, seeds = model.window_inputs(samples, depth, 0, table.shape[0])
+    metrics = model.start_metrics(seeds)
+    clear = ((metrics[:, :, None] >> np.arange(METRIC_BITS)) & 1) == 0
+    rising = tile_coverage(table & clear)
+    print(f"  starting metric flips seen on {np.count_nonzero(coverage)} of {coverage.size} "
+          f"(tile, state, bit), {np.count_nonzero(rising)} of them also where the bit was 0")
+    for tile in range(TILES):
+        print(f"  tile {tile}: " + " ".join(
+            f"state {state} {''.join('x' if seen else '.' for seen in coverage[tile, state])}"
+            for state in range(STATES)))
+    if not coverage.all():
+        gaps = [tuple(int(value) for value in item) for item in np.argwhere(~coverage)]
+        raise SystemExit(f"window_start: flips not seen (tile, state, bit): {gaps}")
+
+
 def write_hex(path, values, digits):
     lines = [HEADER] + [format(int(value), f"0{digits}x") for value in values]
     path.write_text("\n".join(lines) + "\n")
@@ -61,7 +239,12 @@ def write_hex(path, values, digits):
 def generate(name, directory, depth):
     seed, beats, setting, signal = CASES[name]
     started = time.time()
-    symbols, samples = stimulus(seed, beats, signal)
+    if signal == "start":
+        samples, table = start_stimulus(seed, setting, depth)
+        symbols = None
+        beats = samples.size // model.LANES
+    else:
+        symbols, samples = stimulus(seed, beats, signal)
     result = model.run(samples, [(0, setting)], depth)
     out = result.beats()
 
@@ -82,15 +265,19 @@ def generate(name, directory, depth):
         write_hex(directory / f"{name}.status.hex", result.status(), 4)
 
     # Report statistics
-    sent = symbols[:result.decisions.size].reshape(result.decisions.shape)
-    wrong = result.decisions != sent
     errors = result.errors
     saturated = np.count_nonzero((errors == model.ERROR_MIN) | (errors == model.ERROR_MAX))
     print(f"{name}: {beats} beats in, {out.size} beats out, {result.windows} windows, "
           f"{time.time() - started:.1f} s")
-    print(f"  symbol errors {np.count_nonzero(wrong)} ({wrong.mean():.2e}), "
-          f"first payload step {np.count_nonzero(wrong[:, 0])} of {result.windows}, "
-          f"saturated errors {saturated} ({saturated / errors.size:.2e})")
+    if symbols is None:
+        print(f"  saturated errors {saturated} ({saturated / errors.size:.2e})")
+        report_start(samples, table, depth)
+    else:
+        sent = symbols[:result.decisions.size].reshape(result.decisions.shape)
+        wrong = result.decisions != sent
+        print(f"  symbol errors {np.count_nonzero(wrong)} ({wrong.mean():.2e}), "
+              f"first payload step {np.count_nonzero(wrong[:, 0])} of {result.windows}, "
+              f"saturated errors {saturated} ({saturated / errors.size:.2e})")
     for block in result.blocks:
         print(f"  block {block.index}: R0 {block.r0} R1 {block.r1} R2 {block.r2} "
               f"singular {int(block.singular)} p1 {block.p1} p2 {block.p2} "

@@ -222,8 +222,14 @@ def modulo_argmin(metrics):
     return np.argmin(signed, axis=-1)
 
 
-def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False):
-    """Payload decisions (symbol index) and errors, and the last path metrics."""
+def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=None):
+    """Payload decisions (symbol index) and errors, and the last path metrics.
+
+    equal_start and start_flip are test hooks and stay off in the block's own
+    arithmetic. equal_start starts every state from 0. start_flip = (state,
+    bit) inverts one bit of the 8-bit starting metric of one state in every
+    window, as a fault in a tile would.
+    """
     count = z.shape[0]
     stride = WINDOW_STEPS - depth
     rows = np.arange(count)
@@ -233,6 +239,12 @@ def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False):
         metrics = np.zeros((count, 4), dtype=np.int64)
     else:
         metrics = start_metrics(seeds)
+    if start_flip is not None:
+        state, bit = start_flip
+        if not (0 <= state < 4 and 0 <= bit < 8):
+            raise ValueError(f"start_flip {start_flip} is not a state and a bit of the metric")
+        metrics = metrics.copy()
+        metrics[:, state] ^= 1 << bit
     first_previous = nearest_level(seeds)
 
     survivors = np.zeros((count, 4, depth), dtype=np.int64)
@@ -325,12 +337,13 @@ def levinson(r0, r1, r2):
 
 # Whole block
 
-def run(samples, switches, depth=None, equal_start=False):
+def run(samples, switches, depth=None, equal_start=False, start_flip=None):
     """Run the stream of raw samples through the block.
 
     switches lists (first window, Setting) pairs of the committed sets. In
     learn mode a window uses the learned set applied at its index, which is
-    the set of block b from window we(b) + 16 on.
+    the set of block b from window we(b) + 16 on. equal_start and start_flip
+    are the test hooks of run_windows.
     """
     if depth is None:
         depth = package_depth()
@@ -358,7 +371,7 @@ def run(samples, switches, depth=None, equal_start=False):
         raw, seeds = window_inputs(samples, depth, first, stop)
         z = post_filter(raw, seeds, alpha[chunk])
         decisions[chunk], errors[chunk], _ = run_windows(
-            z, seeds, alpha[chunk], p1[chunk], p2[chunk], depth, equal_start)
+            z, seeds, alpha[chunk], p1[chunk], p2[chunk], depth, equal_start, start_flip)
 
     # Run up to each application window, then solve the block that ended
     first = 0

@@ -3,7 +3,7 @@
 package mlse_pkg;
 
   // survivor depth D: 24, 32 or 40
-  localparam int SURVIVOR_DEPTH = 32;
+  localparam int SURVIVOR_DEPTH = 24;
 
   // window and stream geometry
   localparam int WINDOW_STEPS = 256;

@@ -431,10 +431,11 @@ module mlse_tb;
                 default: run_left = $urandom_range(256, 16);
               endcase
               // Force one burst long enough to reach the bound once a quarter of the case is in.
+              // At one beat per cycle the excess grows by D/256 beats a cycle.
               if (!long_burst_done && sent >= count / 4) begin
                 long_burst_done = 1'b1;
                 run_kind = 1;
-                run_left = 2400;
+                run_left = EXCESS_LIMIT / (RATE_SCALE - STRIDE) + 256;
               end
             end
             run_left--;
@@ -915,6 +916,16 @@ module mlse_tb;
     expect_no_overflow();
   endtask
 
+  // window_start run
+  task automatic test_window_start();
+    load_case("window_start");
+    configure(case_config);
+    open_stream(out_count);
+    send_stream(PACE_AVERAGE, in_count);
+    finish_stream(8000);
+    expect_no_overflow();
+  endtask
+
   // noise_free and const_error runs
   task automatic test_learning(input string name);
     load_case(name);
@@ -1377,6 +1388,7 @@ module mlse_tb;
       "one_bank": test_one_bank();
       "noise_free": test_learning("noise_free");
       "const_error": test_learning("const_error");
+      "window_start": test_window_start();
       "commit": test_commit();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();

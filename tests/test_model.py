@@ -8,8 +8,10 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
+import gen_cases
 import mlse_model as model
 
+CASES = Path(__file__).resolve().parent / "cases"
 LEVELS = [-48, -16, 16, 48]
 UNITS = [-3, -1, 1, 3]
 
@@ -185,6 +187,65 @@ def test_equal_start_shows_cold_start():
     first, rest, windows = first_and_rest(True)
     print(f"equal start: first symbol {first:.4f}, other symbols {rest:.4f}, {windows} windows")
     assert first > 4 * rest
+
+
+# Starting metrics (window_start case)
+
+def read_hex(path):
+    lines = path.read_text().splitlines()
+    assert lines[0] == gen_cases.HEADER
+    return [int(line, 16) for line in lines[1:]]
+
+
+def start_case():
+    config = read_hex(CASES / "window_start.cfg.hex")
+    setting = model.Setting(config[0], model.from_code(config[1], 10), model.from_code(config[2], 10),
+                            bool(config[3]))
+    samples = model.unpack_beats(read_hex(CASES / "window_start.in.hex"))
+    expected = read_hex(CASES / "window_start.out.hex")
+    assert len(samples) == 8 * config[4] and len(expected) == config[5]
+    return setting, samples, expected
+
+
+def test_start_flip_hook():
+    # Seed every window at -16, so that every survivor of clean data starts in state 1 with metric 0.
+    _, samples = clean_stream(17, 200)
+    raw, _ = model.window_inputs(samples, 32, 0, 4)
+    seeds = np.full(4, -16)
+    count = np.full(4, 1)
+    z = model.post_filter(raw, seeds, 40 * count)
+    plain = model.run_windows(z, seeds, 40 * count, 20 * count, -10 * count, 32)
+    flipped = model.run_windows(z, seeds, 40 * count, 20 * count, -10 * count, 32, start_flip=(1, 7))
+    assert np.array_equal(plain[0], flipped[0])
+    assert np.array_equal(flipped[2], (plain[2] + 128) % 1024)
+    with pytest.raises(ValueError):
+        model.run_windows(z, seeds, 40 * count, 0 * count, 0 * count, 32, start_flip=(0, 8))
+    with pytest.raises(ValueError):
+        model.run_windows(z, seeds, 40 * count, 0 * count, 0 * count, 32, start_flip=(4, 0))
+
+
+def test_window_start_shows_every_flip():
+    setting, samples, expected = start_case()
+    depth = model.package_depth()
+    result = model.run(samples, [(0, setting)], depth)
+    assert result.beats().tolist() == expected
+    assert setting.alpha != 0 and setting.p1 != 0 and setting.p2 != 0 and not setting.learn
+    coverage = gen_cases.tile_coverage(gen_cases.stream_flip_table(samples, setting, depth))
+    print(f"{result.windows} windows, {np.count_nonzero(coverage)} of {coverage.size} "
+          f"(tile, state, bit) flips change the output")
+    assert result.windows >= 2 * gen_cases.TILES
+    assert np.all(coverage[:, 0, 1])
+    assert coverage.all()
+
+
+def test_noisy_stream_misses_start_flips():
+    # Run the same check on random data of the same length, which must leave flips unseen.
+    setting, samples, _ = start_case()
+    _, noisy = noisy_stream(18, samples.size // model.LANES, 6.0, 0.6)
+    depth = model.package_depth()
+    coverage = gen_cases.tile_coverage(gen_cases.stream_flip_table(noisy, setting, depth))
+    print(f"random data: {np.count_nonzero(coverage)} of {coverage.size} flips change the output")
+    assert not coverage.all()
 
 
 # Levinson solve
