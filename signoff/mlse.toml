@@ -27,7 +27,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "mlse_tile"
 lef = "build/mlse_tile/mlse_tile.lef"
 gds = "build/mlse_tile/final.gds"
-lib = { slow = "build/mlse_tile/mlse_tile_ss.lib", fast = "build/mlse_tile/mlse_tile_ff.lib" }
+lib = { slow = "build/mlse_tile/mlse_tile_ss.lib", typical = "build/mlse_tile/mlse_tile_tt.lib", fast = "build/mlse_tile/mlse_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,147 @@
+# MLSE detector build
+
+NUM_CORES ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the OpenROAD flow folder whose platforms/asap7 holds the kit)
+endif
+export FLOW_HOME
+export QT_QPA_PLATFORM ?= offscreen
+
+PACKAGE := rtl/mlse_pkg.sv
+RTL_mlse_tile := $(PACKAGE) rtl/clock_gate.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/mlse_tile.sv
+BLOCK_RTL_mlse := $(RTL_mlse_tile)
+RTL_mlse := $(PACKAGE) $(filter-out $(PACKAGE) rtl/mlse_tile.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv)))
+
+STAMP := $(PYTHON) flow/stamp.py
+STAGE_COMMON := flow/kit.tcl flow/stage.tcl flow/settings.py
+BLOCK_VIEWS_mlse := build/mlse_tile/mlse_tile.lef build/mlse_tile/mlse_tile_ss.lib build/mlse_tile/mlse_tile_ff.lib \
+  build/mlse_tile/mlse_tile_tt.lib
+
+.PHONY: all tile top views ci ci-flow test-model test-floorplan-bad record FORCE
+.DELETE_ON_ERROR:
+
+all: tile
+
+# run LEVEL,STAGE,COMMAND: log a stage and show the log's tail if it fails
+run = @echo "[$(1)] $(2)"; mkdir -p build/$(1)/logs; \
+  ( $(3) ) > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+
+# Stages of one level. Each stage reruns when the content of its inputs
+# changes, which its stamp records.
+define level
+$(1)_ENV := BUILD_DIR=build/$(1) SETTINGS=flow/$(1).cfg NUM_CORES=$(NUM_CORES) BLOCKS_DIR=build \
+  SDC_FUNC=constraints/$(1).func.sdc SDC_SHIFT=constraints/$(1).shift.sdc
+
+build/$(1)/stamps:
+	@mkdir -p $$@
+
+build/$(1)/stamps/synth: $$(RTL_$(1)) $$(BLOCK_RTL_$(1)) flow/synth.tcl flow/kit.tcl flow/$(1).cfg FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/synth.v: build/$(1)/stamps/synth
+	$$(call run,$(1),synth,$$($(1)_ENV) RTL_FILES="$$(RTL_$(1))" BLOCK_RTL_FILES="$$(BLOCK_RTL_$(1))" \
+	  $$(YOSYS) -c flow/synth.tcl)
+
+build/$(1)/stamps/floorplan: build/$(1)/synth.v constraints/$(1).func.sdc flow/floorplan.tcl flow/pins.py \
+  $$(wildcard flow/$(1).outline.tcl flow/$(1).macros.tcl) $(STAGE_COMMON) flow/$(1).cfg flow/outline.cfg $$(BLOCK_VIEWS_$(1)) \
+  FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call run,$(1),floorplan,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/floorplan.tcl && \
+	  $$($(1)_ENV) $$(OPENROAD) -python -no_init flow/pins.py)
+
+build/$(1)/stamps/pdn: build/$(1)/floorplan.odb flow/pdn.tcl flow/$(1).grid.tcl $(STAGE_COMMON) flow/$(1).cfg FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/pdn.odb: build/$(1)/stamps/pdn
+	$$(call run,$(1),pdn,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/pdn.tcl)
+
+build/$(1)/stamps/scan: build/$(1)/pdn.odb flow/scan_swap.py FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/scan.odb: build/$(1)/stamps/scan
+	$$(call run,$(1),scan,$$($(1)_ENV) $$(OPENROAD) -python -no_init flow/scan_swap.py)
+
+build/$(1)/stamps/global_place: build/$(1)/scan.odb constraints/$(1).func.sdc flow/global_place.tcl \
+  flow/scan_stitch.py $(STAGE_COMMON) flow/$(1).cfg FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/stitched.odb: build/$(1)/stamps/global_place
+	$$(call run,$(1),global_place,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/global_place.tcl && \
+	  $$($(1)_ENV) $$(OPENROAD) -python -no_init flow/scan_stitch.py)
+
+build/$(1)/stamps/place: build/$(1)/stitched.odb constraints/$(1).func.sdc flow/place.tcl \
+  flow/report_cells.tcl flow/picture.tcl $(STAGE_COMMON) flow/$(1).cfg FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/place.odb: build/$(1)/stamps/place
+	$$(call run,$(1),place,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/place.tcl)
+
+# Constraint, supply and floorplan checks on the globally placed level
+check-constraints-$(1): build/$(1)/stitched.odb
+	$$(call run,$(1),check_func,$$($(1)_ENV) CHECK_ODB=$$< CHECK_MODE=func CHECK_SDC=constraints/$(1).func.sdc \
+	  $$(OPENROAD) -no_init -exit flow/check_constraints.tcl)
+	$$(call run,$(1),check_shift,$$($(1)_ENV) CHECK_ODB=$$< CHECK_MODE=shift CHECK_SDC=constraints/$(1).shift.sdc \
+	  $$(OPENROAD) -no_init -exit flow/check_constraints.tcl)
+
+check-floorplan-$(1): build/$(1)/stitched.odb
+	$$(call run,$(1),check_floorplan,$$(OPENROAD) -python -no_init scripts/check_floorplan.py \
+	  --odb $$< --settings flow/$(1).cfg --limits signoff/$(1).limits.toml)
+	@tail -1 build/$(1)/logs/check_floorplan.log
+
+clean-$(1):
+	rm -rf build/$(1)
+
+.PHONY: check-constraints-$(1) check-floorplan-$(1) clean-$(1)
+endef
+
+$(eval $(call level,mlse_tile))
+$(eval $(call level,mlse))
+
+# Tile views for the top, each corner in a session of its own; sign-off
+# reads the typical one for power
+VIEWS_ENV := $(mlse_tile_ENV) VIEW_STAGE=place
+build/mlse_tile/stamps/views: build/mlse_tile/place.odb constraints/mlse_tile.func.sdc flow/views.tcl \
+  $(STAGE_COMMON) flow/mlse_tile.cfg FORCE | build/mlse_tile/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+build/mlse_tile/mlse_tile_ss.lib build/mlse_tile/mlse_tile.lef &: build/mlse_tile/stamps/views
+	$(call run,mlse_tile,views_ss,$(VIEWS_ENV) VIEW_CORNER=SS $(OPENROAD) -no_init -exit flow/views.tcl)
+build/mlse_tile/mlse_tile_ff.lib: build/mlse_tile/stamps/views
+	$(call run,mlse_tile,views_ff,$(VIEWS_ENV) VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl)
+build/mlse_tile/mlse_tile_tt.lib: build/mlse_tile/stamps/views
+	$(call run,mlse_tile,views_tt,$(VIEWS_ENV) VIEW_CORNER=TT $(OPENROAD) -no_init -exit flow/views.tcl)
+
+tile: build/mlse_tile/place.odb views
+views: $(BLOCK_VIEWS_mlse)
+top: build/mlse/place.odb
+
+# CI: the model's tests, the bench, the tile through global placement with
+# its checks, and the early sign-off of both levels; the top's needs the
+# tile's views
+ci: test-model ci-flow build/mlse/synth.v
+	signoff run signoff/mlse.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
+	signoff run signoff/mlse_tile.toml --early build/mlse_tile/stitched.odb -j $(NUM_CORES) --out build/ci/mlse_tile.early
+	signoff run signoff/mlse.toml --early build/mlse/synth.v -j $(NUM_CORES) --out build/ci/mlse.early
+
+ci-flow: build/mlse_tile/stitched.odb check-constraints-mlse_tile check-floorplan-mlse_tile test-floorplan-bad
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# The floorplan check must fail on a settings file with a wrong pin layer
+test-floorplan-bad: build/mlse_tile/stitched.odb
+	@echo "[mlse_tile] floorplan check on a bad input"
+	@if $(OPENROAD) -python -no_init scripts/check_floorplan.py --odb $< \
+	    --settings tests/cases/floorplan_bad/mlse_tile.cfg --limits signoff/mlse_tile.limits.toml \
+	    > build/mlse_tile/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed a bad input"; exit 1; \
+	elif ! grep -q "FAIL pins" build/mlse_tile/logs/check_floorplan_bad.log; then \
+	  tail -20 build/mlse_tile/logs/check_floorplan_bad.log; echo "the floorplan check failed for another reason"; exit 1; \
+	else \
+	  grep "FAIL" build/mlse_tile/logs/check_floorplan_bad.log; echo "bad input rejected as expected"; \
+	fi
+
+# Append the last placement of a level to the run table: make record RUN=name LEVEL=mlse_tile
+record:
+	$(PYTHON) flow/record_run.py --run $(RUN) --level $(LEVEL) --stage place
+
+FORCE:

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+tile_place_1,mlse_tile,place,109.7,0.0,-,-,-,3265.9,24330,326e008+
+tile_place_2,mlse_tile,place,89.7,0.0,-,-,-,3099.4,22961,f235556+
+top_place_1,mlse,place,93.9,0.0,-,-,-,3103.8,22345,f235556+
+top_place_2,mlse,place,97.8,0.0,-,-,-,3152.5,22779,f235556+
+top_place_3,mlse,place,90.2,0.0,-,-,-,3147.8,22696,f235556+
+tile_place_3,mlse_tile,place,89.7,0.0,-,-,-,3099.1,22957,f235556+
+top_place_4,mlse,place,92.5,0.0,-,-,-,3137.7,22678,f235556+
