@@ -372,3 +372,77 @@ Scan is full, with separate chains for ``clk`` and ``ring_clk``. Clock gates are
 ``scan_en``. They gate each tile's datapath while it has no window, the
 coefficient solver while idle, and wide register groups by their load enables.
 The SRAM chip enables are held off while ``scan_en`` is high.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long edges north and south. The eight
+tiles stand in one row along the north edge, ``u_tile0`` at the west end, with
+channels of just under 10 um between them. The feeder strip runs along the
+south edge, between the ports and the tiles, so every tile faces the feeder
+with its pins on its south edge (M5). Data flows north from the south-edge
+ports into the tiles and back south to the output pins.
+
+In the strip the input staging and the four sample SRAMs lie west of centre,
+near the ``eq_`` pins. The read path and post-filter lie at the centre, and the
+broadcast runs east and west under the tiles with one pipeline register in each
+half. The gather, the four reorder SRAMs and the output registers lie east of
+centre, near the ``det_`` pins, with the coefficient unit beside them, since it
+reads the output errors. The ring station sits at the west end, beside the
+west-edge pins. Standard-cell rows exist only in the strip and inside the
+tiles, so the placer cannot fill the channels between tiles.
+
+The SRAMs have their pins on one vertical edge on M4. In each buffer the west
+half is placed FN and the east half N, so every pin edge faces its own
+buffer's logic, with a 12 um channel in front of it.
+
+Sizes
+~~~~~
+
+The tile's core is sized from its synthesized cell area, grown by the share
+that scan flops and taps add (1.07, measured 1.06 on the placed tile) and by
+the share that the clock tree and repair and hold buffers add (1.16, the plan's
+estimate until the routed tile replaces it), at 59% utilization:
+
+.. code-block:: text
+
+   core = 2,960 um² × 1.07 × 1.16 / 0.59 = 6,227 um²
+
+The tile's height is then solved so that the row of eight tiles over a 55 um
+strip and a 5 um north margin gives the 2:1 outline, and snapped to whole rows
+(0.27 um) and to the M5 pitch in x (0.432 um).
+
+============================= ========================
+item                          size (um)
+============================= ========================
+tile                          42.336 × 153.360
+tile pitch                    52.32
+channel between tiles         9.98
+feeder strip                  55.2
+die                           429.408 × 214.704
+============================= ========================
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Tiles route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry only
+power. The tile grid uses M1 and M2 rails with M5 and M6 straps, and its supply
+pins are its M6 straps. The top grid adds M7 straps that reach the tiles' M6
+pins and a mesh on M8 and M9, which is fed over its M9 pins. The static IR-drop
+limit of 3% per rail is shared as 2% for the top and 1% for a tile, because the
+drops add. Each 256x64 SRAM is taken at 3 mW and each 128x64 SRAM at 2 mW.
+
+Vt plan
+~~~~~~~
+
+Flops and clock buffers are RVT, and synthesis and repair may use LVT and SLVT
+elsewhere. The two one-cycle loops of the tile are expected to take most of the
+LVT and SLVT cells, so the RVT floor comes from the flops, the clock tree, the
+register exchange, the delay line and the precompute stages. The design is
+closed first, and then a change of cell masters on the routed database moves
+cells to higher Vt where slack allows, until each level has at most 32% SLVT
+and at least 30% RVT of its standard cells (taps, fill and decap not counted).
+TT leakage is reported before and after. Note that the second loop of the tile
+is only 16 to 68 ps shorter than the recursion in the tile's own estimates, so
+the change must not leave the loop's cells at a slower Vt than the
+recursion's.

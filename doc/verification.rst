@@ -1,0 +1,86 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model in Python
+(``model/mlse_model.py``), which follows the specification at the level of
+streams and windows. Its case generator writes the vectors that the
+self-checking testbench (``tb/mlse_tb.sv``) reads. The bench was written from
+the specification by an engineer who did not write the RTL, and it sees the
+block only at its ports.
+
+Bench runs
+----------
+
+Every run checks the outputs in every cycle: ``det_symbol`` and ``det_error``
+must be zero while ``det_valid`` is low, every valid beat must equal the next
+expected beat, and exactly the expected number must arrive.
+
+======================= ==============================================================
+run                     what it checks
+======================= ==============================================================
+``test=workload``       learn mode at exactly the maximum average rate with the largest
+                        burst, two coefficient updates, status at the end, and
+                        ``FIGURE payload_per_cycle`` over 8 × 256 cycles
+``test=bursts``         random gaps and bursts, one of them to the bound
+``test=one_bank``       beats back to back with gaps that keep the tiles in step,
+                        then a burst to the bound, with no overflow
+``test=noise_free``     a singular block (R0 = 0), status and CLEAR
+``test=const_error``    a constant error through a coefficient update
+``test=commit``         commits back to back while idle, and one in mid-traffic whose
+                        first window comes from APPLIED_WINDOW
+``test=core_reset``     core reset in mid-traffic and from idle, a beat at the first
+                        edge that the interface allows and one before it
+``test=ring_reset``     ring reset in the middle of a frame while traffic runs, a frame
+                        at the first ring edge allowed
+``test=overflow``       beats beyond the bound until OVERFLOW sets, then CLEAR
+``test=registers``      reset values, read and write, unmapped addresses, read-only
+                        registers, malformed frames, HOP passed on
+``test=window_start``   a case searched with the model so that a flip of any bit of
+                        any state's starting metric changes the output on every tile
+======================= ==============================================================
+
+The model has its own tests (``tests/test_model.py``): noise-free input, the
+cold start of a window against a variant with equal starting metrics, the
+Levinson cases, the application window of a learned set, and D from the
+package.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/mlse.toml --only coverage,mutants`` at commit f235556
+passed coverage and caught 26 of 30 mutants over all modules and 17 of 20 in
+control logic. The survivors and why the bench does not catch them:
+
+============================================================= ===============================================
+survivor                                                      reason
+============================================================= ===============================================
+``tile_square.sv``: bit 0 inverted in ``value > 31``          equivalent, since bit 0 never decides the
+                                                              comparison; the proof did not finish in time
+``tile_control.sv``: reset value of ``output_first_delay``    the stray pulse after reset loads registers
+                                                              that every window loads again before use
+``clock_gate.sv``: test enable stuck at 1                     the gated registers load values that nothing
+                                                              reads while the gate would be closed
+``ring_status_crossing.sv``: capture while acknowledged       changes only when a snapshot is taken, which
+                                                              the ports cannot see without metastability
+``feeder_buffer.sv``: SRAM enable stuck at 1                  reads while idle, which no output uses
+``feeder_filter.sv``: reset of ``fetch_valid`` lost           not analysed yet
+``coef_solver.sv``: case ``CHECK2`` stuck                     not analysed yet
+============================================================= ===============================================
+
+The last two are open: each may still be caught by a better test.
+
+Known weaknesses
+----------------
+
+- ``scan_out`` is not checked by the bench, so mutants on its tie in the RTL
+  would survive. Scan is checked by the scan shift simulation of the netlists.
+- A fault in the residual's rounding changes only a few windows of the
+  workload, so such a fault in the RTL is hard for the bench to see.
+- A dispatch that waits for a late learned set, the wraps of the 16-bit
+  counters in status, and a commit in flight during a ring reset are not
+  exercised.
+- The starting-metric case sees most bit flips only where they lower a
+  saturated metric. A flip that raises a metric is seen in 12 of the 256 tile,
+  state and bit combinations.
+- Gate-level simulation, equivalence and the crossing check have not been run
+  on a final netlist yet.
