@@ -20,6 +20,9 @@ STAMP := $(PYTHON) flow/stamp.py
 STAGE_COMMON := flow/kit.tcl flow/stage.tcl flow/settings.py
 BLOCK_VIEWS_mlse := build/mlse_tile/mlse_tile.lef build/mlse_tile/mlse_tile_ss.lib build/mlse_tile/mlse_tile_ff.lib \
   build/mlse_tile/mlse_tile_tt.lib
+BLOCK_GDS_mlse := build/mlse_tile/final.gds
+CORNER_COMMON := flow/corners.tcl flow/report_cells.tcl
+KLAYOUT ?= klayout
 
 .PHONY: all tile top views ci ci-flow test-model test-floorplan-bad record FORCE
 .DELETE_ON_ERROR:
@@ -76,6 +79,37 @@ build/$(1)/stamps/place: build/$(1)/stitched.odb constraints/$(1).func.sdc flow/
 build/$(1)/place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),place,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/place.tcl)
 
+build/$(1)/stamps/tree: build/$(1)/place.odb constraints/$(1).func.sdc flow/tree.tcl $$(wildcard flow/$(1).tree.tcl) \
+  $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/tree.odb: build/$(1)/stamps/tree
+	$$(call run,$(1),tree,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/tree.tcl)
+
+build/$(1)/stamps/global_route: build/$(1)/tree.odb constraints/$(1).func.sdc flow/global_route.tcl \
+  $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/global_route.odb: build/$(1)/stamps/global_route
+	$$(call run,$(1),global_route,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/global_route.tcl)
+
+build/$(1)/stamps/route: build/$(1)/global_route.odb flow/route.tcl $(STAGE_COMMON) flow/$(1).cfg FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/route.odb: build/$(1)/stamps/route
+	$$(call run,$(1),route,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/route.tcl)
+
+# Fill, the final database, DEF, netlist and parasitics
+build/$(1)/stamps/final: build/$(1)/route.odb constraints/$(1).func.sdc flow/finish.tcl flow/picture.tcl \
+  $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/final.odb: build/$(1)/stamps/final
+	$$(call run,$(1),final,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/finish.tcl)
+
+# GDS from the final DEF, with the cells' and blocks' layouts merged
+build/$(1)/stamps/gds: build/$(1)/final.odb flow/stream.py $$(BLOCK_GDS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/final.gds: build/$(1)/stamps/gds
+	$$(call run,$(1),gds,$$(KLAYOUT) -zz -rd platform=$$(FLOW_HOME)/platforms/asap7 -rd design=$(1) \
+	  -rd build=build/$(1) -r flow/stream.py)
+
 # Constraint, supply and floorplan checks on the globally placed level
 check-constraints-$(1): build/$(1)/stitched.odb
 	$$(call run,$(1),check_func,$$($(1)_ENV) CHECK_ODB=$$< CHECK_MODE=func CHECK_SDC=constraints/$(1).func.sdc \
@@ -88,19 +122,25 @@ check-floorplan-$(1): build/$(1)/stitched.odb
 	  --odb $$< --settings flow/$(1).cfg --limits signoff/$(1).limits.toml)
 	@tail -1 build/$(1)/logs/check_floorplan.log
 
+# The same check on the routed level, with utilization held to the target
+check-routed-$(1): build/$(1)/final.odb
+	$$(call run,$(1),check_routed,$$(OPENROAD) -python -no_init scripts/check_floorplan.py \
+	  --odb $$< --settings flow/$(1).cfg --limits signoff/$(1).limits.toml --routed)
+	@tail -1 build/$(1)/logs/check_routed.log
+
 clean-$(1):
 	rm -rf build/$(1)
 
-.PHONY: check-constraints-$(1) check-floorplan-$(1) clean-$(1)
+.PHONY: check-constraints-$(1) check-floorplan-$(1) check-routed-$(1) clean-$(1)
 endef
 
 $(eval $(call level,mlse_tile))
 $(eval $(call level,mlse))
 
-# Tile views for the top, each corner in a session of its own; sign-off
-# reads the typical one for power
-VIEWS_ENV := $(mlse_tile_ENV) VIEW_STAGE=place
-build/mlse_tile/stamps/views: build/mlse_tile/place.odb constraints/mlse_tile.func.sdc flow/views.tcl \
+# Tile views for the top from the routed tile, each corner in a session of
+# its own; sign-off reads the typical one for power
+VIEWS_ENV := $(mlse_tile_ENV) VIEW_STAGE=final
+build/mlse_tile/stamps/views: build/mlse_tile/final.odb constraints/mlse_tile.func.sdc flow/views.tcl \
   $(STAGE_COMMON) flow/mlse_tile.cfg FORCE | build/mlse_tile/stamps
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 build/mlse_tile/mlse_tile_ss.lib build/mlse_tile/mlse_tile.lef &: build/mlse_tile/stamps/views
@@ -110,14 +150,14 @@ build/mlse_tile/mlse_tile_ff.lib: build/mlse_tile/stamps/views
 build/mlse_tile/mlse_tile_tt.lib: build/mlse_tile/stamps/views
 	$(call run,mlse_tile,views_tt,$(VIEWS_ENV) VIEW_CORNER=TT $(OPENROAD) -no_init -exit flow/views.tcl)
 
-tile: build/mlse_tile/place.odb views
+tile: build/mlse_tile/final.gds views
 views: $(BLOCK_VIEWS_mlse)
-top: build/mlse/place.odb
+top: build/mlse/final.gds
 
 # CI: the model's tests, the bench, the tile through global placement with
 # its checks, and the early sign-off of both levels; the top's needs the
 # tile's views
-ci: test-model ci-flow build/mlse/synth.v
+ci: test-model ci-flow build/mlse/synth.v check-four-state test-scan-bad test-four-state-bad test-ir-bad
 	signoff run signoff/mlse.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
 	signoff run signoff/mlse_tile.toml --early build/mlse_tile/stitched.odb -j $(NUM_CORES) --out build/ci/mlse_tile.early
 	signoff run signoff/mlse.toml --early build/mlse/synth.v -j $(NUM_CORES) --out build/ci/mlse.early
@@ -140,8 +180,14 @@ test-floorplan-bad: build/mlse_tile/stitched.odb
 	  grep "FAIL" build/mlse_tile/logs/check_floorplan_bad.log; echo "bad input rejected as expected"; \
 	fi
 
-# Append the last placement of a level to the run table: make record RUN=name LEVEL=mlse_tile
+# Append a stage of a level to the run table, from the level's own build
+# folder unless RUN_BUILD names another:
+# make record RUN=name LEVEL=mlse_tile STAGE=final
+STAGE ?= final
 record:
-	$(PYTHON) flow/record_run.py --run $(RUN) --level $(LEVEL) --stage place
+	$(PYTHON) flow/record_run.py --run $(RUN) --level $(LEVEL) --stage $(STAGE) $(if $(RUN_BUILD),--build $(RUN_BUILD))
 
 FORCE:
+
+# Project checks beyond sign-off
+include scripts/checks.mk

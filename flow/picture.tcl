@@ -16,3 +16,16 @@ proc save_picture {path} {
     {gui::set_heatmap Placement ShowLegend 1} \
     [list save_image -resolution $resolution $path]] "; "] false
 }
+
+# Show the routed level: cells, macros and signal wires, 600 pixels on the
+# longer side
+proc save_routed_picture {path} {
+  set box [[ord::get_db_block] getBBox]
+  set longer [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+  set resolution [expr {$longer / 600.0}]
+  gui::show [join [list \
+    {gui::set_display_controls "Nets/Power" visible false} \
+    {gui::set_display_controls "Nets/Ground" visible false} \
+    {gui::set_display_controls "Instances/Physical/*" visible false} \
+    [list save_image -resolution $resolution $path]] "; "] false
+}

@@ -9,11 +9,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True)
 parser.add_argument("--level", required=True)
 parser.add_argument("--stage", default="place")
+parser.add_argument("--build", help="build folder of the run, by default build/LEVEL")
 arguments = parser.parse_args()
+build = arguments.build or f"build/{arguments.level}"
 
 # Read the stage's figures
 figures = {}
-with open(f"build/{arguments.level}/{arguments.stage}_summary.txt") as handle:
+with open(f"{build}/{arguments.stage}_summary.txt") as handle:
     for line in handle:
         name, value = line.split()
         figures[name] = value

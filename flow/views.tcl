@@ -8,6 +8,12 @@ read_db $build_dir/$::env(VIEW_STAGE).odb
 read_libraries $corner
 source $platform_dir/setRC.tcl
 
+# Count the port delays from the built tree once the level is routed
+set routed [expr {$::env(VIEW_STAGE) ne "place"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # Read the constraints without port drivers, because write_timing_model would
 # count the clock port's driver into every arc of the view.
 rename set_driving_cell set_driving_cell_unused
@@ -18,9 +24,23 @@ read_constraints $::env(SDC_FUNC)
 # scan arcs, and the top can time both of its modes with it.
 unset_case_analysis [get_ports [setting scan_enable_port]]
 
-# Write the Liberty view of this corner alone
-estimate_parasitics -placement
+# Write the Liberty view of this corner alone, on the extracted wires once
+# the level is routed
+if {$routed} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top $build_dir/${top}_[string tolower $corner].lib
+
+# Print the worst slew at a register clock pin, which sign-off limits at TT
+if {$routed} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "Views: worst register clock slew at %s %.1f ps" $corner $worst]
+}
 
 # Write the abstract with the slow corner
 if {$corner eq "SS"} {

@@ -6,3 +6,5 @@ top_place_2,mlse,place,97.8,0.0,-,-,-,3152.5,22779,f235556+
 top_place_3,mlse,place,90.2,0.0,-,-,-,3147.8,22696,f235556+
 tile_place_3,mlse_tile,place,89.7,0.0,-,-,-,3099.1,22957,f235556+
 top_place_4,mlse,place,92.5,0.0,-,-,-,3137.7,22678,f235556+
+tile_route_0,mlse_tile,final,56.1,0.0,4.3,0.0,0.0,3217.8,24067,7282889+
+tile_route_1,mlse_tile,final,62.8,0.0,2.3,0.0,0.0,3228.2,24216,7282889+
