@@ -69,6 +69,33 @@ survivor                                                      reason
 
 The last two are open: each may still be caught by a better test.
 
+The tile's own sign-off run (commit 7282889 with the routed tile of run
+``tile_route_1``) draws its mutants inside ``mlse_tile`` alone and tests them
+through the top's bench. It caught 26 or more of the 30 drawn over all modules,
+but only 11 of the 20 in control logic, against the 14 needed, so
+``mlse_tile:mutants:control`` stands in ``signoff/pending``. The control
+survivors are:
+
+================================================================= ==========================================
+survivor                                                          reason
+================================================================= ==========================================
+``datapath_enable``, ``slope_enable`` stuck at 1                  a gate left open loads the same values
+                                                                  again, which nothing reads
+``window_first`` or ``smp_load && win_start`` inverted in the     the coefficient and product registers
+slope and product enables                                         take the same value one cycle later,
+                                                                  before the window's first use
+``drain`` compare stuck at 1, a ``drain`` bit stuck at 1 in       keeps the datapath gate open longer
+reset
+reset values of ``slope_enable``, ``line_enable`` and             the gated registers have no reset, so
+``datapath_enable``                                               opening their gate in reset shows nowhere
+================================================================= ==========================================
+
+Each of these changes only when registers are clocked, not what they hold when
+it is read, so no test at the ports can catch it. The check would set such a
+mutant aside by proof, but at the tile's size the proof does not finish within
+its time. The first bench run in which one of them fails would show a real
+fault of the gating, so they stay listed rather than waived.
+
 Known weaknesses
 ----------------
 

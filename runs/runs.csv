@@ -8,3 +8,4 @@ tile_place_3,mlse_tile,place,89.7,0.0,-,-,-,3099.1,22957,f235556+
 top_place_4,mlse,place,92.5,0.0,-,-,-,3137.7,22678,f235556+
 tile_route_0,mlse_tile,final,56.1,0.0,4.3,0.0,0.0,3217.8,24067,7282889+
 tile_route_1,mlse_tile,final,62.8,0.0,2.3,0.0,0.0,3228.2,24216,7282889+
+tile_signoff_1,mlse_tile,signoff,62.8,0.0,2.3,0.0,0.0,3228.2,24216,7282889+

@@ -10,46 +10,53 @@ feeder, eight SRAMs, the output reorder, the coefficient unit (Levinson solve
 over blocks of 65,536 errors) and a register-ring station; the tile,
 `mlse_tile`, is hardened once and placed eight times.
 
-![placed top](runs/top_place_3.png)
+![routed tile](runs/tile_route_1.png)
 
-The design is **not signed off**. It has been taken through placement at both
-levels; clock trees, routing, GDS and a whole sign-off run are still open.
+The design is **not signed off**. The tile has been routed and run through the
+whole sign-off, which it passes but for its control mutants. The top has been
+placed; its clock tree, routing, GDS and sign-off run are still open.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise. Timing is at
-SS with OCV derates and the specification's uncertainty, with ideal clocks and
-placement parasitics, so it is an estimate until the routed run.
+Each figure names the run that made it (runs/runs.csv and the records beside
+it). Tile figures come from its sign-off run on commit 7282889 with the routed
+tile; top figures from its placed run on commit f235556, with ideal clocks and
+placement parasitics, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1111 ps) | tile WNS +89.7 ps, top WNS +90.2 ps (placed) | tile_place_2, top_place_3 |
-| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24 (bench) | `signoff --only bench`, test=workload |
-| bit-exact against the model | every output beat | 11 bench runs pass | `signoff --only bench` |
-| coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| tile cells | about 22,000 | 23,667 synthesized, 22,961 placed | synth-depth, tile_place_2 |
-| top cells | about 15,000 | 22,696 placed (with scan and repair) | top_place_3 |
-| SLVT share | at most 32% each level | tile 22.9% (placed) | tile_place_2 |
-| RVT share | at least 30% each level | tile 69.4% (placed) | tile_place_2 |
-| tile utilization | 59% routed | 50.1% placed | tile_place_2 |
-| channels between tiles | at most 10 um | 10 um | top_place_3 |
-| outline | 2:1 | see runs/top_place_1.rst | top_place_3 |
-| static IR drop | 3% per rail (top 2%, tile 1%) | not run | open |
-| hold at FF, routing, DRC, LVS | clean | not run | open |
+| core clock, tile | 900 MHz at SS with OCV | setup +62.8 ps at SS, hold +2.3 ps at FF, both modes | tile_signoff_1 |
+| core clock, top | 900 MHz at SS with OCV | setup +92.5 ps at SS (placed, estimate) | top_place_4 |
+| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24 | bench test=workload |
+| bit-exact against the model | every output beat | 11 bench runs pass on RTL, gate-level pass on the tile | tile_signoff_1 |
+| coverage | 90% of lines and branches | 98.1% lines, 96.9% branches | tile_signoff_1 |
+| mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | CI function run |
+| mutants, tile draw | 26 of 30, 14 of 20 control | 26 of 30, **11 of 20** (open) | tile_signoff_1 |
+| tile cells | about 22,000 | 23,667 synthesized, 24,216 routed | synth-depth, tile_signoff_1 |
+| top cells | about 15,000 | 22,678 placed (with scan and repair) | top_place_4 |
+| SLVT share | at most 32% at each level | tile 21.7% (routed), top 16.5% (placed) | tile_route_1, top_place_4 |
+| RVT share | at least 30% at each level | tile 70.9% (routed), top 76.1% (placed) | tile_route_1, top_place_4 |
+| TT leakage | reported | tile 0.053 mW | tile_signoff_1 |
+| tile utilization | 59% routed | 58.4% | tile_route_1 |
+| channels between tiles | at most 10 um | 9.98 um | top_place_4 |
+| outline | 2:1 | 429.408 × 214.704 um (placed top) | top_place_4 |
+| static IR drop | 3% per rail, tile 1% | tile 0.21%; top not run | tile_signoff_1 |
+| DRC, LVS | clean | tile clean; top not run | tile_signoff_1 |
+| flat timing | met in both modes | placed, no parasitics: hold −5.0 ps at FF (open) | own check |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size, the self-checking bench (11 runs, bit-exact), the
-constraints of both modes at both levels, and placement of both levels at
-full size with setup met at SS.
+constraints of both modes at both levels, placement of both levels at full
+size, and the tile's clock tree, routing, GDS and whole sign-off run but for
+its control mutants.
 
-Open, with their rows in `signoff/pending`: clock trees, routing, GDS and the
-whole sign-off run of both levels; gate-level simulation; equivalence;
-flat timing; static IR drop; the Vt mix on the closed design and TT leakage;
-RTL freeze. The top's cell count is over the plan's estimate (see the run
-records).
+Open, each with its row in `signoff/pending` where a run has shown it: the
+tile's control mutants; the top's clock tree, routing, GDS and sign-off run;
+flat timing on the routed levels; the IR-drop shares of both levels together;
+RTL freeze. The top's cell count is over the plan's estimate, mostly from the
+coefficient unit's 24 products and the seed queue (see the run records).
 
 ## Using the repository
 
