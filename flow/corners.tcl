@@ -68,7 +68,10 @@ proc report_tree {stage} {
 proc add_figures {path figures} {
   set channel [open $path a]
   dict for {name value} $figures {
-    puts $channel [format "%s %s" $name [expr {[string is double -strict $value] ? [format %.1f $value] : $value}]]
+    if {![string is integer -strict $value] && [string is double -strict $value]} {
+      set value [format %.1f $value]
+    }
+    puts $channel "$name $value"
   }
   close $channel
 }
