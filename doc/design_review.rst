@@ -87,7 +87,8 @@ repository that covers it. Bench runs are named by their plusargs (for example
        synthesized area × 1.07 × 1.16 / 0.59, and re-derived from the first
        full pass.
      - the floorplan check on the placed tile (``make check-floorplan``),
-       and on the routed tile once it is built
+       and on the routed tile (``make check-routed-mlse_tile``), which read
+       58.4% in run ``tile_route_1``
    * - DR-9
      - p1 and p2 written by two frames can be split over windows, or the
        second write is lost during the first handshake.

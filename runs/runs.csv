@@ -10,3 +10,4 @@ tile_route_0,mlse_tile,final,56.1,0.0,4.3,0.0,0.0,3217.8,24067,7282889+
 tile_route_1,mlse_tile,final,62.8,0.0,2.3,0.0,0.0,3228.2,24216,7282889+
 tile_signoff_1,mlse_tile,signoff,62.8,0.0,2.3,0.0,0.0,3228.2,24216,7282889+
 top_route_1,mlse,final,57.2,0.0,-10.1,0.0,0.0,3454.0,26180,5e2c941+
+top_signoff_1,mlse,signoff,57.2,0.0,-35.1,0.0,-,-,26180,cda6d5e

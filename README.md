@@ -10,52 +10,57 @@ feeder, eight SRAMs, the output reorder, the coefficient unit (Levinson solve
 over blocks of 65,536 errors) and a register-ring station; the tile,
 `mlse_tile`, is hardened once and placed eight times.
 
-![routed tile](runs/tile_route_1.png)
+![routed top](runs/top_route_1.png)
 
-The design is **not signed off**. The tile has been routed and run through the
-whole sign-off, which it passes but for its control mutants. The top has been
-placed; its clock tree, routing, GDS and sign-off run are still open.
+The design is **not signed off**. Both levels have been routed to GDS and run
+through the whole sign-off once. The tile passes every check but its control
+mutants. The top misses slew on 109 pins, hold at a few ports, and its 2% share
+of the IR-drop limit on VSS (2.24%), and its DRC had not finished when the
+figures below were taken.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the records beside
 it). Tile figures come from its sign-off run on commit 7282889 with the routed
-tile; top figures from its placed run on commit f235556, with ideal clocks and
-placement parasitics, so they are estimates.
+tile, and top figures from its sign-off run on the routed top of commit
+cda6d5e's parent settings. SRAM timing and power rest on the kit's typical-only
+views, so those paths and the drop are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 900 MHz at SS with OCV | setup +62.8 ps at SS, hold +2.3 ps at FF, both modes | tile_signoff_1 |
-| core clock, top | 900 MHz at SS with OCV | setup +92.5 ps at SS (placed, estimate) | top_place_4 |
+| core clock, top | 900 MHz at SS with OCV | setup +57.2 ps at SS; hold −6.5 ps at FF and −35.1 ps in shift at 3 endpoints (open) | top_route_1, top_signoff_1 |
 | payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24 | bench test=workload |
 | bit-exact against the model | every output beat | 11 bench runs pass on RTL, gate-level pass on the tile | tile_signoff_1 |
 | coverage | 90% of lines and branches | 98.1% lines, 96.9% branches | tile_signoff_1 |
 | mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | CI function run |
 | mutants, tile draw | 26 of 30, 14 of 20 control | 26 of 30, **11 of 20** (open) | tile_signoff_1 |
 | tile cells | about 22,000 | 23,667 synthesized, 24,216 routed | synth-depth, tile_signoff_1 |
-| top cells | about 15,000 | 22,678 placed (with scan and repair) | top_place_4 |
-| SLVT share | at most 32% at each level | tile 21.7% (routed), top 16.5% (placed) | tile_route_1, top_place_4 |
-| RVT share | at least 30% at each level | tile 70.9% (routed), top 76.1% (placed) | tile_route_1, top_place_4 |
+| top cells | about 15,000 | 23,195 synthesized, 26,180 routed (with scan, tree and hold buffers) | top_signoff_1 |
+| SLVT share | at most 32% at each level | tile 21.7%, top 14.3% (routed) | tile_route_1, top_route_1 |
+| RVT share | at least 30% at each level | tile 70.9%, top 79.3% (routed) | tile_route_1, top_route_1 |
 | TT leakage | reported | tile 0.053 mW | tile_signoff_1 |
 | tile utilization | 59% routed | 58.4% | tile_route_1 |
-| channels between tiles | at most 10 um | 9.98 um | top_place_4 |
-| outline | 2:1 | 429.408 × 214.704 um (placed top) | top_place_4 |
-| static IR drop | 3% per rail, tile 1% | tile 0.21%; top not run | tile_signoff_1 |
-| DRC, LVS | clean | tile clean; top not run | tile_signoff_1 |
+| channels between tiles | at most 10 um | 9.98 um | top_route_1 |
+| outline | 2:1 | die 412.128 × 206.064 um (84,925 um²), tile 40.176 × 144.450 um | top_route_1, tile_route_1 |
+| static IR drop | 3% per rail: top 2%, tile 1% | tile 0.21%; top VSS 2.24% (open) | tile_signoff_1, top_signoff_1 |
+| DRC, LVS | clean | tile clean; top LVS clean, DRC not finished | tile_signoff_1, top_signoff_1 |
+| slew, capacitance | Liberty's limits | tile clean; top 109 pins over the slew limit at SS (open) | tile_signoff_1, top_signoff_1 |
 | flat timing | met in both modes | placed, no parasitics: hold −5.0 ps at FF (open) | own check |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size, the self-checking bench (11 runs, bit-exact), the
-constraints of both modes at both levels, placement of both levels at full
-size, and the tile's clock tree, routing, GDS and whole sign-off run but for
-its control mutants.
+constraints of both modes at both levels, and both levels through clock tree,
+routing and GDS. The tile passes its whole sign-off run but for its control
+mutants.
 
-Open, each with its row in `signoff/pending` where a run has shown it: the
-tile's control mutants; the top's clock tree, routing, GDS and sign-off run;
-flat timing on the routed levels; the IR-drop shares of both levels together;
-RTL freeze. The top's cell count is over the plan's estimate, mostly from the
+Open, each with its row in `signoff/pending`: the tile's control mutants; at
+the top, slew repair after routing, a few hold misses, the VSS drop over the
+strip, its DRC result, the levels and record checks; flat timing on the routed
+levels; the IR-drop shares of both levels together; the Vt change and TT
+leakage after it (both levels are already within the Vt mix); RTL freeze. The top's cell count is over the plan's estimate, mostly from the
 coefficient unit's 24 products and the seed queue (see the run records).
 
 ## Using the repository
