@@ -24,7 +24,7 @@ BLOCK_GDS_mlse := build/mlse_tile/final.gds
 CORNER_COMMON := flow/corners.tcl flow/report_cells.tcl
 KLAYOUT ?= klayout
 
-.PHONY: all tile top views ci ci-flow test-model test-floorplan-bad record FORCE
+.PHONY: all tile top views signoff ci ci-flow test-model test-floorplan-bad record FORCE
 .DELETE_ON_ERROR:
 
 all: tile
@@ -161,6 +161,13 @@ ci: test-model ci-flow build/mlse/synth.v check-four-state test-scan-bad test-fo
 	signoff run signoff/mlse.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
 	signoff run signoff/mlse_tile.toml --early build/mlse_tile/stitched.odb -j $(NUM_CORES) --out build/ci/mlse_tile.early
 	signoff run signoff/mlse.toml --early build/mlse/synth.v -j $(NUM_CORES) --out build/ci/mlse.early
+
+# Whole sign-off of both levels from a clean checkout, tile first, then the
+# project's own checks
+signoff: build/mlse_tile/final.gds views build/mlse/final.gds
+	signoff run signoff/mlse_tile.toml -j $(NUM_CORES)
+	signoff run signoff/mlse.toml -j $(NUM_CORES)
+	$(MAKE) checks
 
 ci-flow: build/mlse_tile/stitched.odb check-constraints-mlse_tile check-floorplan-mlse_tile test-floorplan-bad
 

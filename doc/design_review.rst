@@ -86,7 +86,7 @@ repository that covers it. Bench runs are named by their plusargs (for example
      - The core is sized from the routed area, first estimated as the
        synthesized area × 1.07 × 1.16 / 0.59, and re-derived from the first
        full pass.
-     - the floorplan check on the placed tile (``make check-floorplan``),
+     - the floorplan check on the placed tile (``make check-floorplan-mlse_tile``),
        and on the routed tile (``make check-routed-mlse_tile``), which read
        58.4% in run ``tile_route_1``
    * - DR-9
