@@ -3,8 +3,9 @@ Top sign-off, first whole run
 
 ``signoff run`` with the top's configuration ran on a copy of the routed top of
 ``top_route_1`` (commit cda6d5e's parent settings, the tile of
-``tile_route_1``), on ten cores. Every check had run but DRC when this record
-was written, 32 minutes in. The failures::
+``tile_route_1``), on ten cores, in 53 minutes, most of them DRC. It gave
+SIGNOFF FAIL with 25 checks passed; failed: ir, slack, electrical, levels,
+record. The first three::
 
    FAIL  electrical   9 of 13 items passed
            fail slew/func/SS: 109 pins over; worst _32056_/Y 0.4389 ns (at most 0.32)
@@ -18,7 +19,9 @@ was written, 32 minutes in. The failures::
 Setup, the clocks, crossings, equivalence with the synthesized netlist and
 with the RTL, structure, gate-level simulation from random starts, the bench,
 coverage, mutants (26 of 30 and 17 of 20), placement, macros, the grid,
-routing, LVS, power and the constraint checks all passed.
+routing, DRC, LVS, power, the throughput goal and the constraint checks all
+passed. The levels check fails because the tile's own run is not PASS, and the
+record check because the routed top has not been run with ``--record`` yet.
 
 The slew misses lie on the long nets of the feeder strip and on the scan
 enable of the coefficient unit, which the flow did not repair after routing.
@@ -40,5 +43,5 @@ slew over the limit            109 pins at SS, 9 at FF
 IR drop, VSS                   2.24% (top share 2%)
 die                            412.128 × 206.064 um
 mutants, all / control         26 of 30 / 17 of 20
-DRC                            not finished when recorded
+DRC                            clean
 ============================== ===========================

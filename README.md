@@ -14,9 +14,9 @@ over blocks of 65,536 errors) and a register-ring station; the tile,
 
 The design is **not signed off**. Both levels have been routed to GDS and run
 through the whole sign-off once. The tile passes every check but its control
-mutants. The top misses slew on 109 pins, hold at a few ports, and its 2% share
-of the IR-drop limit on VSS (2.24%), and its DRC had not finished when the
-figures below were taken.
+mutants. The top passes DRC, LVS, setup and the throughput goal, and misses
+slew on 109 pins, hold at a few ports, and its 2% share of the IR-drop limit on
+VSS (2.24%).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ views, so those paths and the drop are estimates.
 | channels between tiles | at most 10 um | 9.98 um | top_route_1 |
 | outline | 2:1 | die 412.128 × 206.064 um (84,925 um²), tile 40.176 × 144.450 um | top_route_1, tile_route_1 |
 | static IR drop | 3% per rail: top 2%, tile 1% | tile 0.21%; top VSS 2.24% (open) | tile_signoff_1, top_signoff_1 |
-| DRC, LVS | clean | tile clean; top LVS clean, DRC not finished | tile_signoff_1, top_signoff_1 |
+| DRC, LVS | clean | clean at both levels | tile_signoff_1, top_signoff_1 |
 | slew, capacitance | Liberty's limits | tile clean; top 109 pins over the slew limit at SS (open) | tile_signoff_1, top_signoff_1 |
 | flat timing | met in both modes | placed, no parasitics: hold −5.0 ps at FF (open) | own check |
 
@@ -58,7 +58,7 @@ mutants.
 
 Open, each with its row in `signoff/pending`: the tile's control mutants; at
 the top, slew repair after routing, a few hold misses, the VSS drop over the
-strip, its DRC result, the levels and record checks; flat timing on the routed
+strip, the levels and record checks; flat timing on the routed
 levels; the IR-drop shares of both levels together; the Vt change and TT
 leakage after it (both levels are already within the Vt mix); RTL freeze. The top's cell count is over the plan's estimate, mostly from the
 coefficient unit's 24 products and the seed queue (see the run records).
