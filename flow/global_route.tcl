@@ -19,8 +19,16 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_corners global_route_initial
 
-# Repair slew, setup and hold on the routed wires, rerouting what moved
-repair_design
+# Repair slew, setup and hold on the routed wires, rerouting what moved.
+# A level may keep slew and capacitance a margin under their limits, because
+# the routed estimate of a long net falls short of its extracted load.
+set margins {}
+foreach name {slew_margin cap_margin} {
+  if {[dict exists $settings $name]} {
+    lappend margins -$name [setting $name]
+  }
+}
+repair_design {*}$margins
 repair_timing -setup -setup_margin [setting setup_margin] -repair_tns 100
 repair_timing -hold -hold_margin [setting hold_margin] -setup_margin [setting setup_margin]
 global_route -start_incremental

@@ -38,8 +38,8 @@ input delays count from. Three input ports miss, ``eq_sample[0]``,
 ``eq_sample[1]`` and ``eq_valid``. The next run repairs hold with a margin of
 20 ps at both levels. The tree builder also clustered the tile clock pins in
 fours on long wires, which left a slew of up to 128 ps at TT on the clock pin
-of ``u_tile4``, against a limit of 60 ps. The next run gives each tile its
-own buffer (``-macro_clustering_size 1``).
+of ``u_tile4``, against a limit of 60 ps. The next run gives the tiles tree
+buffers of their own.
 
 =================================== ============
 figure                              top_route_1
