@@ -82,7 +82,8 @@
       "+test=ring_reset",
       "+test=overflow",
       "+test=registers",
-      "+test=window_start"
+      "+test=window_start",
+      "+test=learn_gap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,12 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[5]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 
+# The core reset is asynchronous to clk in this mode too, and enters the same
+# two-flop synchronizer. Bound its wire to one functional period and drop its
+# hold check, since its edges may come at any time.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # clk and ring_clk are asynchronous. Each crossing carries a held word whose
 # request passes a two-flop synchronizer, so the word must settle within one
 # functional clk period, as in the functional mode. Bound the crossing paths

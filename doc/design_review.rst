@@ -111,3 +111,51 @@ repository that covers it. Bench runs are named by their plusargs (for example
        and four with the arriving beat. A beat is written one cycle after it
        arrives at the earliest.
      - bench ``test=one_bank``
+
+Second review
+-------------
+
+A second review of the plan, made by reading the plan and the requirements
+without running anything, raised three more cases. Each held for the plan as
+written. The design already met each of them; the last column names the test
+or run that now shows it, and each test was seen to fail on a copy of the RTL
+with the fault put back (see doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - The plan applies a learned set from the next window dispatched after
+       the solve, so an input gap or a slower divider moves the first window
+       that uses it, and no bit-exact model can predict the output.
+     - serious
+     - The set of block b applies from window we(b) + 16, which starts at
+       least 256 cycles after the solve can end; a dispatch waits for a late
+       solve. The model applies it at the same window.
+     - bench ``test=learn_gap`` (a 2,000-cycle pause between windows we(0) + 2
+       and we(0) + 3) and ``test=workload``, both bit-exact to the model
+   * - DR-13
+     - The plan gives macro power only for the SRAMs, so the top's IR-drop
+       analysis could leave out the current of the eight tiles, which hold
+       most of the cells.
+     - serious
+     - Each tile instance is taken at the routed tile's power under the
+       sustained workload, from the tile's own sign-off run, in the top's
+       power and IR analysis.
+     - the top's sign-off ``power`` and ``ir`` checks (macro power in the
+       top's report), and the ``ir_share`` check of both levels' drops
+   * - DR-14
+     - With one set of holding registers, a commit deferred behind a
+       handshake sends the registers as they are when it is sent, so a write
+       made after the commit reaches the core uncommitted.
+     - moderate
+     - A commit copies the whole set into a pending register, and the
+       crossing word is loaded only from it, when the handshake is idle.
+     - bench ``test=core_reset`` (three commits in reset, then a write of P1
+       without a commit; the stream must use the committed P1)

@@ -328,7 +328,10 @@ window we(b) + 16 on. The solve takes at most 128 cycles from the block's last
 output beat, and a tile runs window we(b) + 8 for 256 cycles between the end of
 window we(b) and the dispatch of window we(b) + 16, so the set is normally ready
 in time. If it is not, that dispatch waits for it, so the output never depends on
-the input timing. A singular block leaves the learned set as it was.
+the input timing. The application window is thus a function of the stream
+position alone: input gaps, bursts and the divider's cycle count do not move it,
+and the model predicts it without knowing the RTL's timing. A singular block
+leaves the learned set as it was.
 
 The learned set is used only in learn mode (see the CTRL register). The solve
 runs in both modes, and the last learned set can be read in status.
@@ -337,8 +340,13 @@ Configuration
 -------------
 
 α, p1, p2 and the mode are written into holding registers on the ring side and
-take effect with a commit. The set crosses into ``clk`` as one held word by a
-request and acknowledge handshake. The core applies a committed set from the
+take effect with a commit. A commit copies the whole set from the holding
+registers into a pending register at once, and the crossing word is loaded only
+from that pending register, when no handshake is in progress. A commit that has
+to wait for a handshake therefore sends the set as it stood at its commit, and
+writes to the holding registers after it change nothing until the next commit.
+The set crosses into ``clk`` as one held word by a request and acknowledge
+handshake. The core applies a committed set from the
 next window dispatched after it arrives, and status reports the index of that
 window. Between dispatches a later commit replaces an earlier one, so the last
 commit wins. The window's predictor coefficients are p1 and p2 of the last
@@ -431,6 +439,10 @@ pins are its M6 straps. The top grid adds M7 straps that reach the tiles' M6
 pins and a mesh on M8 and M9, which is fed over its M9 pins. The static IR-drop
 limit of 3% per rail is shared as 2% for the top and 1% for a tile, because the
 drops add. Each 256x64 SRAM is taken at 3 mW and each 128x64 SRAM at 2 mW.
+Each of the eight tile instances is taken at the power of the routed tile
+under the sustained workload (its own sign-off run, on ``test=workload`` at
+the maximum rate), so the top's analysis carries the current of all the tiles
+and not only that of its own cells and SRAMs.
 
 Vt plan
 ~~~~~~~

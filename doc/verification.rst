@@ -29,7 +29,9 @@ run                     what it checks
 ``test=commit``         commits back to back while idle, and one in mid-traffic whose
                         first window comes from APPLIED_WINDOW
 ``test=core_reset``     core reset in mid-traffic and from idle, a beat at the first
-                        edge that the interface allows and one before it
+                        edge that the interface allows and one before it; from idle,
+                        three commits while the core is in reset, then a write of P1
+                        without a commit, and a stream that must use the committed P1
 ``test=ring_reset``     ring reset in the middle of a frame while traffic runs, a frame
                         at the first ring edge allowed
 ``test=overflow``       beats beyond the bound until OVERFLOW sets, then CLEAR
@@ -37,7 +39,24 @@ run                     what it checks
                         registers, malformed frames, HOP passed on
 ``test=window_start``   a case searched with the model so that a flip of any bit of
                         any state's starting metric changes the output on every tile
+``test=learn_gap``      the workload case in learn mode with a pause of 2,000 cycles
+                        after window we(0) + 2 is in, so that windows we(0) + 3 to
+                        we(0) + 15 start long after the solve: output bit-exact to
+                        the model, which applies the set from window we(0) + 16
 ======================= ==============================================================
+
+Two of these runs were each seen to fail once on a copy of the RTL with a
+fault of the second review put back (DR-12 and DR-14 in doc/design_review.rst);
+the copies were not committed:
+
+* ``test=learn_gap`` against a coefficient unit that applies a learned set at
+  the first dispatch after the solve: the first mismatch is in window 285,
+  while ``test=workload`` with its own pacing first misses in window 293, so the
+  window moved with the input timing.
+* ``test=core_reset`` against a crossing that loads α, p1 and p2 from the
+  holding registers when a deferred commit is sent: a mismatch in the first
+  window of the stream with the uncommitted P1. The earlier form of this run,
+  which wrote nothing after the commits, passed on that copy.
 
 The model has its own tests (``tests/test_model.py``): noise-free input, the
 cold start of a window against a variant with equal starting metrics, the

@@ -61,7 +61,8 @@ module mlse_tb;
     PACE_RANDOM,
     PACE_ONE_BANK,
     PACE_HALF,
-    PACE_FLOOD
+    PACE_FLOOD,
+    PACE_GAP
   } pace_t;
 
   // ring input cycle, or a whole frame with its data word and expected read value
@@ -366,6 +367,8 @@ module mlse_tb;
   endtask
 
   pace_t stream_pace = PACE_AVERAGE;
+  int gap_at = 0;
+  int gap_cycles = 0;
   int stream_count = 0;
   bit stream_request = 1'b0;
 
@@ -445,6 +448,18 @@ module mlse_tb;
               2: send = average_allows(cycle) && bound_allows();
               default: send = $urandom_range(1) == 1 && bound_allows();
             endcase
+          end
+          PACE_GAP: begin
+            // Average rate, with one long pause once gap_at beats are in
+            if (sent == gap_at && gap_left == 0 && !long_burst_done) begin
+              gap_left = gap_cycles;
+              long_burst_done = 1'b1;
+            end
+            if (gap_left > 0) begin
+              gap_left--;
+            end else begin
+              send = average_allows(cycle) && bound_allows();
+            end
           end
           PACE_ONE_BANK: begin
             // Hold a gap after each window's last beat, so that all reads of a round fall in one bank.
@@ -947,6 +962,30 @@ module mlse_tb;
     expect_register(ADDR_LEARNED_P2, case_status[2]);
   endtask
 
+  // learn_gap run: the window that first uses a learned set must not depend on the input timing. The input
+  // pauses after window we(0) + 2 is in, so that windows we(0) + 3 to we(0) + 15 are dispatched long after the
+  // solve has ended; the set must still apply from window we(0) + 16, as the model has it.
+  task automatic test_learn_gap();
+    int last_window;
+    load_case("workload");
+    load_status("workload");
+    last_window = (65536 - 1) / (8 * STRIDE_BEATS);
+    gap_at = STRIDE_BEATS * (last_window + 2) + WINDOW_BEATS;
+    gap_cycles = 2000;
+    if (in_count < STRIDE_BEATS * (last_window + 17) + WINDOW_BEATS) begin
+      fail($sformatf("workload of %0d beats ends before window %0d", in_count, last_window + 16));
+    end
+    watchdog_cycles = core_cycle + in_count * 2 + gap_cycles + 40000;
+    configure(case_config);
+    open_stream(out_count);
+    note($sformatf("pause of %0d cycles after beat %0d, block 0 ends in window %0d", gap_cycles, gap_at,
+                   last_window));
+    send_stream(PACE_GAP, in_count);
+    finish_stream(8000);
+    check_status(case_status[3]);
+    expect_no_overflow();
+  endtask
+
   // Queue three commits one frame apart, each with its own ALPHA, the last with the final value.
   function automatic void commit_sequence(input logic [31:0] alpha);
     reg_write(ADDR_ALPHA, 16'(alpha ^ 32'h15));
@@ -1032,6 +1071,7 @@ module mlse_tb;
   task automatic test_core_reset();
     logic [31:0] pre_set [8];
     logic [15:0] value;
+    logic [9:0] uncommitted_p1;
     load_case("reset_pre");
     pre_set = case_config;
     configure(case_config);
@@ -1083,6 +1123,7 @@ module mlse_tb;
     ring_settle();
 
     note("core reset from idle");
+    uncommitted_p1 = 10'(case_config[1]) ^ 10'h2AA;
     core_reset_begin();
     fork
       core_reset_noise(40);
@@ -1092,9 +1133,11 @@ module mlse_tb;
       core_reset_noise(400);
       begin
         // Commit three sets while the core is held in reset. The first stays in flight, and the last replaces
-        // the pending one.
+        // the pending one. Then write P1 without a commit: the deferred commit must still send the set as it
+        // was committed, so the stream below is judged with the committed P1.
         expect_register(ADDR_ID, ID_VALUE);
         commit_sequence(case_config[0]);
+        reg_write(ADDR_P1, 16'(uncommitted_p1));
         ring_wait(24);
         expect_register(ADDR_COMMIT, 16'h0001);
         ring_settle();
@@ -1110,12 +1153,14 @@ module mlse_tb;
     expect_register(ADDR_APPLIED, 16'h0000);
     expect_register(ADDR_BLOCKS, 16'h0000);
     expect_register(ADDR_ALPHA, 16'(case_config[0]));
-    reg_write(ADDR_COMMIT, COMMIT_LOAD);
-    commits++;
-    wait_commit("commit after the idle reset");
+    expect_register(ADDR_P1, 16'(uncommitted_p1));
+    note("stream with the deferred set while P1 holds an uncommitted value");
     send_stream(PACE_AVERAGE, in_count);
     finish_stream(8000);
     expect_no_overflow();
+    reg_write(ADDR_COMMIT, COMMIT_LOAD);
+    commits++;
+    wait_commit("commit after the idle reset");
   endtask
 
   // ring_reset run
@@ -1389,6 +1434,7 @@ module mlse_tb;
       "noise_free": test_learning("noise_free");
       "const_error": test_learning("const_error");
       "window_start": test_window_start();
+      "learn_gap": test_learn_gap();
       "commit": test_commit();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
