@@ -96,8 +96,24 @@ build/$(1)/stamps/route: build/$(1)/global_route.odb flow/route.tcl $(STAGE_COMM
 build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run,$(1),route,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/route.tcl)
 
+# ECO on the routed level: slew and hold repair on the extracted wires, and
+# the touched nets routed again
+build/$(1)/stamps/eco: build/$(1)/route.odb constraints/$(1).func.sdc flow/eco.tcl flow/extract.tcl \
+  $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/eco.odb: build/$(1)/stamps/eco
+	$$(call run,$(1),eco,$$($(1)_ENV) EXTRACT_STAGE=route $$(OPENROAD) -no_init -exit flow/extract.tcl && \
+	  $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl)
+
+# Vt recovery: logic cells with setup slack to spare go back to RVT
+build/$(1)/stamps/vt: build/$(1)/eco.odb constraints/$(1).func.sdc flow/vt.tcl \
+  $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/vt.odb: build/$(1)/stamps/vt
+	$$(call run,$(1),vt,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/vt.tcl)
+
 # Fill, the final database, DEF, netlist and parasitics
-build/$(1)/stamps/final: build/$(1)/route.odb constraints/$(1).func.sdc flow/finish.tcl flow/picture.tcl \
+build/$(1)/stamps/final: build/$(1)/vt.odb constraints/$(1).func.sdc flow/finish.tcl flow/picture.tcl \
   $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 build/$(1)/final.odb: build/$(1)/stamps/final

@@ -409,25 +409,28 @@ Sizes
 
 The tile's core is sized from its synthesized cell area, grown by the share
 that scan flops and taps add (1.07, measured 1.06 on the placed tile) and by
-the share that the clock tree and repair and hold buffers add (1.16, the plan's
-estimate until the routed tile replaces it), at 59% utilization:
+the share that the clock tree and repair and hold buffers add (1.03, measured
+on the first routed tile), at 59% utilization:
 
 .. code-block:: text
 
-   core = 2,960 um² × 1.07 × 1.16 / 0.59 = 6,227 um²
+   core = 2,960 um² × 1.07 × 1.03 / 0.59 = 5,530 um²
 
 The tile's height is then solved so that the row of eight tiles over a 55 um
 strip and a 5 um north margin gives the 2:1 outline, and snapped to whole rows
-(0.27 um) and to the M5 pitch in x (0.432 um).
+(0.27 um) and to the M5 pitch in x (0.432 um). The top steps the tiles on the
+0.048 um grid, so that their pins land on its tracks, and rounds the die width
+up to a multiple of 0.864 um.
 
 ============================= ========================
 item                          size (um)
 ============================= ========================
-tile                          42.336 × 153.360
-tile pitch                    52.32
-channel between tiles         9.98
-feeder strip                  55.2
-die                           429.408 × 214.704
+tile                          40.176 × 144.450
+tile pitch                    50.160
+channel between tiles         9.984
+feeder strip                  55.512
+die                           412.128 × 206.064
+core                          411.264 × 203.904
 ============================= ========================
 
 Layers and power

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build_dir/route.odb
+read_db $build_dir/vt.odb
 
 # Fill every gap in the rows, taps staying where they are. The placer needs
 # a filler of each implant beside its cells, so the settings' fillers are

@@ -1,0 +1,195 @@
+# ECO on the routed level: repair slew, capacitance and hold on the extracted
+# wires, then route again only the nets whose pins changed or moved
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build_dir/route.odb
+load_corner_timing
+read_tree_constraints
+
+set reports $build_dir/reports
+file mkdir $reports
+set_routing_layers -signal [setting min_layer]-[setting max_layer] -clock [setting clock_min_layer]-[setting max_layer]
+foreach {layer adjustment} [setting route_adjustment] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Time the routed wires as sign-off does, on the parasitics extracted in a
+# session of their own
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_corners eco_before
+set before [dict create setup_ps [worst_slack SS max] hold_ps [worst_slack FF min]]
+
+# Where every instance stands and what it is, to find what the repair changed
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set old_states [instance_states]
+
+# Repair on the extracted wires, the same margins as at global route
+set margins {}
+foreach name {slew_margin cap_margin} {
+  if {[dict exists $settings $name]} {
+    lappend margins -$name [setting $name]
+  }
+}
+global_route -start_incremental
+repair_design {*}$margins
+repair_timing -hold -hold_margin [setting hold_margin] -setup_margin [setting setup_margin]
+
+# Place the new and resized cells. Cells that the repair left alone are locked,
+# so that only new and changed cells move.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_states $name] && [lindex [dict get $old_states $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every signal net on a new, removed, resized or moved
+# instance, so that the router takes them again
+set new_states [instance_states]
+set changed {}
+dict for {name state} $new_states {
+  if {![dict exists $old_states $name] || [dict get $old_states $name] ne $state} {
+    lappend changed $name
+  }
+}
+set removed 0
+dict for {name state} $old_states {
+  if {![dict exists $new_states $name]} {
+    incr removed
+  }
+}
+set nets [dict create]
+foreach name $changed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# Take the nets of the cells beside each changed one too, in its row and the
+# rows above and below, because a new neighbour can leave one of their pins
+# without an access point for the wires that they have (DRT-1231)
+set reach [ord::microns_to_dbu 1.0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach name $changed {
+  set box [[$block findInst $name] getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach other_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $rows $other_row]} {
+      continue
+    }
+    foreach item [dict get $rows $other_row] {
+      lassign $item x_min x_max inst
+      if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+          dict set nets [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+
+# A removed buffer leaves its driver's and loads' net with a pin less
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "ECO: %d instances new, resized or moved, %d removed, %d nets to route again, %d of them beside" \
+  [llength $changed] $removed [dict size $nets] $neighbours]
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_connect
+
+# Route the touched nets. A new neighbour can still leave a pin of another
+# net without an access point for its old wires (DRT-1231): destroy that
+# net's wires too and route again.
+proc route_touched {} {
+  tee -variable ::route_log [list detailed_route -output_drc $::build_dir/reports/eco_drc.rpt \
+    -droute_end_iter [setting route_iterations] -verbose 1]
+}
+set markers 0
+if {[dict size $nets]} {
+  set attempt 1
+  while {[catch route_touched message]} {
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr attempt
+  }
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "ECO router markers: $markers"
+write_stage eco
+
+# Time the result on freshly extracted wires, now that the database is saved
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+report_corners eco_after
+set channel [open $build_dir/eco_summary.txt w]
+puts $channel "changed [llength $changed]"
+puts $channel "removed $removed"
+puts $channel "rerouted [dict size $nets]"
+puts $channel "drc $markers"
+puts $channel [format "setup_before_ps %.1f" [dict get $before setup_ps]]
+puts $channel [format "hold_before_ps %.1f" [dict get $before hold_ps]]
+puts $channel [format "setup_after_ps %.1f" [worst_slack SS max]]
+puts $channel [format "hold_after_ps %.1f" [worst_slack FF min]]
+close $channel
+if {$markers} {
+  error "the ECO route leaves $markers markers; see $reports/eco_drc.rpt"
+}
