@@ -24,7 +24,7 @@ BLOCK_GDS_mlse := build/mlse_tile/final.gds
 CORNER_COMMON := flow/corners.tcl flow/report_cells.tcl
 KLAYOUT ?= klayout
 
-.PHONY: all tile top views signoff ci ci-flow test-model test-floorplan-bad record FORCE
+.PHONY: all tile top views handoff signoff ci ci-flow test-model test-floorplan-bad record FORCE
 .DELETE_ON_ERROR:
 
 all: tile
@@ -166,9 +166,25 @@ build/mlse_tile/mlse_tile_ff.lib: build/mlse_tile/stamps/views
 build/mlse_tile/mlse_tile_tt.lib: build/mlse_tile/stamps/views
 	$(call run,mlse_tile,views_tt,$(VIEWS_ENV) VIEW_CORNER=TT $(OPENROAD) -no_init -exit flow/views.tcl)
 
+# Top views for the DSP's integration, in the same way as the tile's
+TOP_VIEWS_ENV := $(mlse_ENV) VIEW_STAGE=final
+build/mlse/stamps/views: build/mlse/final.odb constraints/mlse.func.sdc flow/views.tcl \
+  $(STAGE_COMMON) flow/mlse.cfg $(BLOCK_VIEWS_mlse) FORCE | build/mlse/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+build/mlse/mlse_ss.lib build/mlse/mlse.lef &: build/mlse/stamps/views
+	$(call run,mlse,views_ss,$(TOP_VIEWS_ENV) VIEW_CORNER=SS $(OPENROAD) -no_init -exit flow/views.tcl)
+build/mlse/mlse_ff.lib: build/mlse/stamps/views
+	$(call run,mlse,views_ff,$(TOP_VIEWS_ENV) VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl)
+
 tile: build/mlse_tile/final.gds views
 views: $(BLOCK_VIEWS_mlse)
 top: build/mlse/final.gds
+
+# Hand-off views: GDS, LEF, SS and FF Liberty, netlist and SPEF of the top,
+# with the SDC of each mode in constraints/
+handoff: build/mlse/final.gds build/mlse/mlse.lef build/mlse/mlse_ss.lib build/mlse/mlse_ff.lib
+	@ls -l build/mlse/final.gds build/mlse/mlse.lef build/mlse/mlse_ss.lib build/mlse/mlse_ff.lib \
+	  build/mlse/final.v build/mlse/final.spef constraints/mlse.func.sdc constraints/mlse.shift.sdc
 
 # CI: the model's tests, the bench, the tile through global placement with
 # its checks, and the early sign-off of both levels; the top's needs the

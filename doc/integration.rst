@@ -8,22 +8,22 @@ what you get from it. The ports and registers are in the interface document.
 Views
 -----
 
-``make`` builds every view from the repository. The table gives where each one
-lands and whether this release builds it yet.
+``make handoff`` builds every view from the repository, the tile first. The
+table gives where each one lands.
 
-================================ =================================== ==================
-view                             file                                state
-================================ =================================== ==================
-synthesized netlist, tile        ``build/mlse_tile/synth.v``         built
-synthesized netlist, top         ``build/mlse/synth.v``              built
-abstract LEF, tile               ``build/mlse_tile/mlse_tile.lef``   from the placed tile
-Liberty, tile, SS, TT and FF     ``build/mlse_tile/mlse_tile_*.lib`` from the placed tile
-GDS, LEF, Liberty of the top     ``build/mlse/``                     not yet built
-final netlists, SPEF             ``build/LEVEL/``                    not yet built
-SDC by mode                      ``constraints/LEVEL.MODE.sdc``      committed
-================================ =================================== ==================
+================================ ===================================
+view                             file
+================================ ===================================
+GDS of the top, tiles merged     ``build/mlse/final.gds``
+abstract LEF of the top          ``build/mlse/mlse.lef``
+Liberty of the top, SS and FF    ``build/mlse/mlse_ss.lib``, ``mlse_ff.lib``
+final netlists                   ``build/mlse/final.v``, ``build/mlse_tile/final.v``
+SPEF                             ``build/mlse/final.spef``, ``build/mlse_tile/final.spef``
+LEF, Liberty and GDS of the tile ``build/mlse_tile/``
+SDC by mode                      ``constraints/LEVEL.MODE.sdc``
+================================ ===================================
 
-The tile's timing views are each written in a session with one corner loaded,
+Each timing view is written in a session with one corner loaded,
 from constraints without a driving cell on the clock port, so that the fast
 view carries the fast clock-to-output.
 

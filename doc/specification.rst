@@ -460,4 +460,16 @@ and at least 30% RVT of its standard cells (taps, fill and decap not counted).
 TT leakage is reported before and after. Note that the second loop of the tile
 is only 16 to 68 ps shorter than the recursion in the tile's own estimates, so
 the change must not leave the loop's cells at a slower Vt than the
-recursion's.
+recursion's. The flow's Vt stage therefore ranks cells by setup slack, never
+swaps a cell with less than 60 ps, and keeps a batch only while setup at SS
+stays at 25 ps or more.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f235556, the last commit that changed ``rtl/``,
+and the outline was fixed with it: a die of 412.128 × 206.064 um (84,925 um²)
+with a core of 411.264 × 203.904 um (83,858 um²), holding eight tiles of
+40.176 × 144.450 um. A later change of the RTL or the outline needs a reason
+from a report, a review or a failing test, and is listed here with it.
+

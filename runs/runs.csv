@@ -13,3 +13,4 @@ top_route_1,mlse,final,57.2,0.0,-10.1,0.0,0.0,3454.0,26180,5e2c941+
 top_signoff_1,mlse,signoff,57.2,0.0,-35.1,0.0,-,-,26180,cda6d5e
 tile_route_2,mlse_tile,final,45.7,0.0,11.7,0,0,3281.5,24946,bb56018
 top_route_2,mlse,final,60.2,0.0,-11.5,0,0,3600.3,28070,8dfc893+
+tile_route_3,mlse_tile,final,25.0,0.0,12.7,0,0,3288.6,25044,4ec63e9
