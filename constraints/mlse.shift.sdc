@@ -32,7 +32,7 @@ set_load 4 [all_outputs]
 
 # clk ports, 40% of the shift period
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n eq_valid eq_sample* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set core_inputs [get_ports {eq_valid eq_sample* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_outputs [get_ports {det_valid det_symbol* det_error* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
