@@ -148,8 +148,9 @@ with the fault put back (see doc/verification.rst).
      - Each tile instance is taken at the routed tile's power under the
        sustained workload, from the tile's own sign-off run, in the top's
        power and IR analysis.
-     - the top's sign-off ``power`` and ``ir`` checks (macro power in the
-       top's report), and the ``ir_share`` check of both levels' drops
+     - the top's sign-off ``power`` and ``ir`` checks (run ``top_signoff_3``:
+       122.7 mW of macro power, 8 × 9.07 mW of it in the tiles, drop 1.79%),
+       and the ``ir_share`` check of both levels' drops
    * - DR-14
      - With one set of holding registers, a commit deferred behind a
        handshake sends the registers as they are when it is sent, so a write

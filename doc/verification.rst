@@ -66,9 +66,11 @@ package.
 Mutants and coverage
 --------------------
 
-``signoff run signoff/mlse.toml --only coverage,mutants`` at commit f235556
-passed coverage and caught 26 of 30 mutants over all modules and 17 of 20 in
-control logic. The survivors and why the bench does not catch them:
+The top's sign-off run (``top_signoff_2``, with the twelve runs of the bench)
+passed coverage at 99.1% of lines and 98.0% of branches, and caught 26 of 30
+mutants over all modules and 17 of 20 in control logic. The survivors of the
+earlier draw at commit f235556, which the current one repeats in part, and why
+the bench does not catch them:
 
 ============================================================= ===============================================
 survivor                                                      reason
@@ -88,12 +90,12 @@ survivor                                                      reason
 
 The last two are open: each may still be caught by a better test.
 
-The tile's own sign-off run (commit 7282889 with the routed tile of run
-``tile_route_1``) draws its mutants inside ``mlse_tile`` alone and tests them
-through the top's bench. It caught 26 or more of the 30 drawn over all modules,
-but only 11 of the 20 in control logic, against the 14 needed, so
-``mlse_tile:mutants:control`` stands in ``signoff/pending``. The control
-survivors are:
+The tile's own sign-off run (``tile_signoff_2``, on the routed tile of run
+``tile_route_3``) draws its mutants inside ``mlse_tile`` alone and tests them
+through the top's bench. It caught 26 of the 30 drawn over all modules, but
+only 11 of the 20 in control logic, against the 14 needed, so
+``mlse_tile:mutants:control`` stands in ``signoff/pending`` as a tool item.
+The control survivors are:
 
 ================================================================= ==========================================
 survivor                                                          reason
@@ -128,5 +130,8 @@ Known weaknesses
 - The starting-metric case sees most bit flips only where they lower a
   saturated metric. A flip that raises a metric is seen in 12 of the 256 tile,
   state and bit combinations.
-- Gate-level simulation, equivalence and the crossing check have not been run
-  on a final netlist yet.
+- Gate-level simulation of the final netlists runs without cell delays, so
+  it shows function and reset behaviour, not timing; timing rests on static
+  analysis.
+- The tile's control survivors are analysed by reading, not proved: neither
+  the sign-off proof nor an own check has shown that they change no output.

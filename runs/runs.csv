@@ -14,3 +14,7 @@ top_signoff_1,mlse,signoff,57.2,0.0,-35.1,0.0,-,-,26180,cda6d5e
 tile_route_2,mlse_tile,final,45.7,0.0,11.7,0,0,3281.5,24946,bb56018
 top_route_2,mlse,final,60.2,0.0,-11.5,0,0,3600.3,28070,8dfc893+
 tile_route_3,mlse_tile,final,25.0,0.0,12.7,0,0,3288.6,25044,4ec63e9
+top_route_3,mlse,final,31.2,0.0,16.1,0,0,3587.3,27870,4d76578
+tile_signoff_2,mlse_tile,signoff,25.0,0.0,12.7,0,0,3288.6,25044,4ec63e9+
+top_signoff_2,mlse,signoff,-3581.3,-3581.3,16.1,0,0,3587.3,27870,4d76578
+top_signoff_3,mlse,signoff,31.2,0.0,16.1,0,0,3587.3,27870,fb90a08
