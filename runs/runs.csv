@@ -18,3 +18,5 @@ top_route_3,mlse,final,31.2,0.0,16.1,0,0,3587.3,27870,4d76578
 tile_signoff_2,mlse_tile,signoff,25.0,0.0,12.7,0,0,3288.6,25044,4ec63e9+
 top_signoff_2,mlse,signoff,-3581.3,-3581.3,16.1,0,0,3587.3,27870,4d76578
 top_signoff_3,mlse,signoff,31.2,0.0,16.1,0,0,3587.3,27870,fb90a08
+tile_signoff_3,mlse_tile,signoff,25.0,0.0,12.7,0,0,3288.6,25044,1ed228c
+top_signoff_4,mlse,signoff,31.2,0.0,16.1,0,0,3587.3,27870,1ed228c

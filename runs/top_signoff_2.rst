@@ -56,3 +56,10 @@ scan shift              6 chains at the top, 22,496 scan flops; 4 chains in
 Vt mix                  top SLVT 3.8%, RVT 94.9%; tile SLVT 11.3%, RVT 86.6%
 four-state              no unknown on det_valid or ring_out_valid after reset
 ======================= ===================================================
+
+``make signoff`` at commit 1ed228c then ran on the finished build folder.
+Every stage's stamp was unchanged, so it rebuilt nothing, ran both sign-offs
+without ``--record`` and then ``make checks``. The tile gave SIGNOFF OPEN with
+26 checks passed (``tile_signoff_3``), the top SIGNOFF OPEN with 29 passed
+(``top_signoff_4``), the record check included at both levels, so the
+figures repeated within its 2%. Every own check passed again.

@@ -15,9 +15,9 @@ over blocks of 65,536 errors) and a register-ring station; the tile,
 The design is **not signed off**, because one item of the sign-off command
 cannot be settled at the tile's size. Both levels have been rebuilt from a
 clean checkout to GDS, ECO and Vt recovery included, and run through the
-whole sign-off. The top passes 28 checks, among them setup and hold in both
+whole sign-off. The top passes 28 checks (29 on a repeat run by `make signoff`), among them setup and hold in both
 modes at SS, TT and FF, slew, IR drop, DRC, LVS and the throughput goal, and
-is OPEN only on `levels`. The tile passes 25 checks and is OPEN only on its
+is OPEN only on `levels`. The tile passes 25 checks (26 with the record check on a repeat run) and is OPEN only on its
 control mutants: the nine survivors are clock-gate enables and reset values
 that change nothing a port can show, and the proof that the command uses to
 set such mutants aside does not finish at the tile's size (a `tool:` item in
