@@ -200,6 +200,57 @@ DROP_COUNT return to zero, and ``ring_out_valid`` is low during the reset.
 The core is not touched and runs on with the set that it holds. A commit in
 flight when the ring is reset is either taken whole by the core or not at all.
 
+Tile ports
+----------
+
+The tile, ``mlse_tile``, runs one window at a time. The top drives its ports as
+below, and its own testbench keeps to the same rules.
+
+================= ===== ====== ==================================================
+port              dir   width  use
+================= ===== ====== ==================================================
+``clk``           in    1      core clock
+``rst_n``         in    1      reset, active low, sampled at ``clk``
+``smp_load``      in    1      a buffer word is presented
+``win_start``     in    1      the word is word 0 of a window
+``smp_word``      in    72     filtered sample z of lane i in bits 9i+8 to 9i, signed
+``smp_seed``      in    8      the window's seed, signed
+``coef_alpha``    in    6      the window's A
+``coef_p1``       in    10     the window's P1 code
+``coef_p2``       in    10     the window's P2 code
+``res_valid``     out   1      a result word is presented
+``res_word``      out   64     lane i in bits 8i+7 to 8i: decision in Gray code in
+                               the top two bits, then the signed error
+``scan_en``       in    1      scan shift enable
+``scan_in``       in    4      scan chain inputs
+``scan_out``      out   4      scan chain outputs
+================= ===== ====== ==================================================
+
+A window is 32 loads, one every eight cycles, of words 0 to 31 in order. Word j
+holds steps 8j to 8j + 7 of the window, lane 0 first. ``win_start`` is high with
+the load of word 0 and low with the others. ``smp_word`` is read only in a cycle
+in which ``smp_load`` is high. ``smp_seed`` and the coefficients are read only
+when ``smp_load`` and ``win_start`` are both high, and they apply to the whole
+window. In all other cycles these ports can change freely, because the top
+broadcasts them to four tiles.
+
+The first load of the next window comes 8·k cycles after the last load of the
+previous one, with k ≥ 1. At the maximum rate k = 1 and the tile is busy in
+every cycle.
+
+If the load of word j is in cycle L, the tile presents result word j − D/8 (words
+3 to 31 at D = 24, so result words 0 to 28) with ``res_valid`` high in cycle
+L + 18, for one cycle. Result word r holds the decisions and errors of payload
+steps 8r to 8r + 7 of the window.
+
+``rst_n`` is registered once at the port and must stay low for at least four
+cycles. A reset can come in any cycle, also in the middle of a window, which is
+then dropped: if ``rst_n`` is first low in cycle c, no result word of it appears
+after cycle c + 1. ``res_valid`` is low and ``res_word`` is zero from cycle c + 2
+until the first new result. From that cycle of the first reset on, ``res_word``
+is zero in every cycle in which ``res_valid`` is low. A load is taken in any cycle in which
+``rst_n`` is high, the first such cycle included, and never while it is low.
+
 Where requests meet
 -------------------
 

@@ -381,6 +381,36 @@ Scan is full, with separate chains for ``clk`` and ``ring_clk``. Clock gates are
 coefficient solver while idle, and wide register groups by their load enables.
 The SRAM chip enables are held off while ``scan_en`` is high.
 
+The tile has nine gates behind its port registers. Each gate's enable is a
+flop, so a gate is open in a cycle when its condition held in the cycle before.
+For a load in cycle L (``smp_load`` high at the port), and a window start in
+cycle W (``smp_load`` and ``win_start`` both high), each gate must be open in
+exactly these cycles:
+
+================ ====================== ==========================================
+gate             registers              open in
+================ ====================== ==========================================
+word             sample word            L, and in reset
+window           seed and coefficients  W, and in reset
+datapath         sample, branch, ACS,   L + 1 to L + 17: the eight steps and the
+                 survivors, output      nine stages behind the sample select
+product          P1·A and P2·A          W + 1 and W + 2
+slope            64·P1 − 256·A          W + 2 and W + 3
+variant          C2 and C3 weights      W + 2 to W + 4
+history          noise history terms    W + 3 to W + 5
+line             sample delay line      L + 8 and L + 16
+result           result word            the cycle before ``res_valid`` and the
+                                        cycle of ``res_valid``
+================ ====================== ==========================================
+
+These rules hold once the tile has been out of reset for 18 cycles. Every gate
+but word and window is also open in each cycle after one in which the
+registered reset was low, that is from the second cycle of a reset through the
+first cycle after it. A load in that first cycle then finds its datapath gate
+open. The rules are checked by assertions in the tile's RTL in every
+simulation, and they are what the sign-off mutants of the gate enables are
+answered by.
+
 Floorplan
 ---------
 

@@ -144,4 +144,99 @@ module tile_control
     end
   end
 
+  // Gate rules, checked in simulation only. Bit k of a history is cycle t - k,
+  // and a load or a window start counts only if no reset came after it.
+  function automatic logic seen(
+    input logic [17:1] events,
+    input logic [17:1] running,
+    input int          first,
+    input int          last
+  );
+    logic clear;
+    logic found;
+    clear = 1'b1;
+    found = 1'b0;
+    for (int k = 1; k <= 17; k++) begin
+      if (k >= 3) begin
+        clear = clear && running[k-1];
+      end
+      if (k >= first && k <= last) begin
+        found = found || (events[k] && clear);
+      end
+    end
+    return found;
+  endfunction
+
+  // Open every gate after a cycle in reset
+  gates_open_in_reset: assert property (@(posedge clk)
+    !reset_n |=> datapath_enable && product_enable && slope_enable && variant_enable &&
+                 history_enable && line_enable && result_enable);
+
+  // Open each gate in its cycles after a load or a window start, and only then
+  gates_follow_loads: assert property (@(posedge clk)
+    $past(1'b1, 17) && $past(reset_n) |->
+      datapath_enable == seen(
+        {$past(smp_load, 17), $past(smp_load, 16), $past(smp_load, 15), $past(smp_load, 14),
+         $past(smp_load, 13), $past(smp_load, 12), $past(smp_load, 11), $past(smp_load, 10),
+         $past(smp_load, 9), $past(smp_load, 8), $past(smp_load, 7), $past(smp_load, 6),
+         $past(smp_load, 5), $past(smp_load, 4), $past(smp_load, 3), $past(smp_load, 2),
+         $past(smp_load, 1)},
+        {$past(reset_n, 17), $past(reset_n, 16), $past(reset_n, 15), $past(reset_n, 14),
+         $past(reset_n, 13), $past(reset_n, 12), $past(reset_n, 11), $past(reset_n, 10),
+         $past(reset_n, 9), $past(reset_n, 8), $past(reset_n, 7), $past(reset_n, 6),
+         $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 1, 17) &&
+      line_enable == (seen(
+        {$past(smp_load, 17), $past(smp_load, 16), $past(smp_load, 15), $past(smp_load, 14),
+         $past(smp_load, 13), $past(smp_load, 12), $past(smp_load, 11), $past(smp_load, 10),
+         $past(smp_load, 9), $past(smp_load, 8), $past(smp_load, 7), $past(smp_load, 6),
+         $past(smp_load, 5), $past(smp_load, 4), $past(smp_load, 3), $past(smp_load, 2),
+         $past(smp_load, 1)},
+        {$past(reset_n, 17), $past(reset_n, 16), $past(reset_n, 15), $past(reset_n, 14),
+         $past(reset_n, 13), $past(reset_n, 12), $past(reset_n, 11), $past(reset_n, 10),
+         $past(reset_n, 9), $past(reset_n, 8), $past(reset_n, 7), $past(reset_n, 6),
+         $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 8, 8) || seen(
+        {$past(smp_load, 17), $past(smp_load, 16), $past(smp_load, 15), $past(smp_load, 14),
+         $past(smp_load, 13), $past(smp_load, 12), $past(smp_load, 11), $past(smp_load, 10),
+         $past(smp_load, 9), $past(smp_load, 8), $past(smp_load, 7), $past(smp_load, 6),
+         $past(smp_load, 5), $past(smp_load, 4), $past(smp_load, 3), $past(smp_load, 2),
+         $past(smp_load, 1)},
+        {$past(reset_n, 17), $past(reset_n, 16), $past(reset_n, 15), $past(reset_n, 14),
+         $past(reset_n, 13), $past(reset_n, 12), $past(reset_n, 11), $past(reset_n, 10),
+         $past(reset_n, 9), $past(reset_n, 8), $past(reset_n, 7), $past(reset_n, 6),
+         $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 16, 16)));
+
+  gates_follow_starts: assert property (@(posedge clk)
+    $past(1'b1, 17) && $past(reset_n) |->
+      product_enable == seen(
+        {12'd0, $past(smp_load && win_start, 5), $past(smp_load && win_start, 4),
+         $past(smp_load && win_start, 3), $past(smp_load && win_start, 2),
+         $past(smp_load && win_start, 1)},
+        {12'd0, $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 1, 2) &&
+      slope_enable == seen(
+        {12'd0, $past(smp_load && win_start, 5), $past(smp_load && win_start, 4),
+         $past(smp_load && win_start, 3), $past(smp_load && win_start, 2),
+         $past(smp_load && win_start, 1)},
+        {12'd0, $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 2, 3) &&
+      variant_enable == seen(
+        {12'd0, $past(smp_load && win_start, 5), $past(smp_load && win_start, 4),
+         $past(smp_load && win_start, 3), $past(smp_load && win_start, 2),
+         $past(smp_load && win_start, 1)},
+        {12'd0, $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 2, 4) &&
+      history_enable == seen(
+        {12'd0, $past(smp_load && win_start, 5), $past(smp_load && win_start, 4),
+         $past(smp_load && win_start, 3), $past(smp_load && win_start, 2),
+         $past(smp_load && win_start, 1)},
+        {12'd0, $past(reset_n, 5), $past(reset_n, 4), $past(reset_n, 3), $past(reset_n, 2),
+         $past(reset_n, 1)}, 3, 5));
+
+  // Open the result gate to load a word and to clear it a cycle later
+  result_gate_follows_results: assert property (@(posedge clk)
+    $past(1'b1, 2) && $past(reset_n) && $past(reset_n, 2) |-> $past(result_enable) == (res_valid || $past(res_valid)));
+
 endmodule

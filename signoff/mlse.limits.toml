@@ -70,3 +70,9 @@ load_ff = 4.0
 figure = "throughput_ratio"
 value = "bench_payload_per_cycle * 32 / (256 - bench_survivor_depth)"
 min = 1.0
+
+# Outline fixed at RTL freeze: 412.128 x 206.064 um, a 2:1 rectangle around
+# the row of eight tiles at 59% utilization with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 84925.0

@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.033]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.033]
+
+# Outline fixed at RTL freeze: 40.176 x 144.450 um, from 59% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5804.0
