@@ -29,39 +29,23 @@
     "sync": true
   },
   "bench": {
-    "top": "mlse_tb",
+    "top": "mlse_tile_tb",
     "files": [
-      "rtl/coef_correlate.sv",
-      "rtl/coef_solver.sv",
-      "rtl/feeder_broadcast.sv",
-      "rtl/feeder_buffer.sv",
-      "rtl/feeder_filter.sv",
-      "rtl/feeder_queue.sv",
-      "rtl/feeder_schedule.sv",
-      "rtl/feeder_seeds.sv",
-      "rtl/mlse.sv",
-      "rtl/mlse_coef.sv",
-      "rtl/mlse_feeder.sv",
-      "rtl/mlse_reorder.sv",
-      "rtl/mlse_reset.sv",
-      "rtl/mlse_ring.sv",
-      "rtl/reorder_buffer.sv",
-      "rtl/reorder_gather.sv",
-      "rtl/ring_config_crossing.sv",
-      "rtl/ring_status_crossing.sv",
-      "rtl/sram_sp_256x64.sv",
-      "rtl/sram_tp_128x64.sv",
-      "rtl/synchronizer.sv",
-      "tb/mlse_tb.sv"
+      "tb/mlse_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=reset",
+      "+test=rounding",
+      "+test=start",
+      "+test=extremes",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

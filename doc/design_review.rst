@@ -69,7 +69,9 @@ repository that covers it. Bench runs are named by their plusargs (for example
      - serious
      - Frames are exactly two valid words between idle cycles. Anything else
        is dropped and counted, and a frame cut by a reset is dropped.
-     - bench ``test=ring_reset`` and ``test=registers``
+     - bench ``test=ring_reset`` (a reset between header and data word, a
+       frame at ring edge 1 dropped and counted, one at edge 2 taken) and
+       ``test=registers``
    * - DR-7
      - The loop from the decision of step k−2 with a three-input add was
        about 250 ps longer than the recursion.
@@ -119,7 +121,8 @@ A second review of the plan, made by reading the plan and the requirements
 without running anything, raised three more cases. Each held for the plan as
 written. The design already met each of them; the last column names the test
 or run that now shows it, and each test was seen to fail on a copy of the RTL
-with the fault put back (see doc/verification.rst).
+with the fault put back (see the verification document, Fault
+demonstrations).
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +142,10 @@ with the fault put back (see doc/verification.rst).
        least 256 cycles after the solve can end; a dispatch waits for a late
        solve. The model applies it at the same window.
      - bench ``test=learn_gap`` (a 2,000-cycle pause between windows we(0) + 2
-       and we(0) + 3) and ``test=workload``, both bit-exact to the model
+       and we(0) + 3) and ``test=workload``, both bit-exact to the model. No
+       input can make the dispatch wait (at the maximum rate
+       ``test=workload`` sees window 298 begin at the output 499 cycles after
+       the last beat of block 0), so the wait itself is not exercised
    * - DR-13
      - The plan gives macro power only for the SRAMs, so the top's IR-drop
        analysis could leave out the current of the eight tiles, which hold

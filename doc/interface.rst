@@ -228,7 +228,8 @@ port              dir   width  use
 
 A window is 32 loads, one every eight cycles, of words 0 to 31 in order. Word j
 holds steps 8j to 8j + 7 of the window, lane 0 first. ``win_start`` is high with
-the load of word 0 and low with the others. ``smp_word`` is read only in a cycle
+the load of word 0 and low with the others, and it is ignored in a cycle in
+which ``smp_load`` is low. ``smp_word`` is read only in a cycle
 in which ``smp_load`` is high. ``smp_seed`` and the coefficients are read only
 when ``smp_load`` and ``win_start`` are both high, and they apply to the whole
 window. In all other cycles these ports can change freely, because the top
@@ -245,11 +246,16 @@ steps 8r to 8r + 7 of the window.
 
 ``rst_n`` is registered once at the port and must stay low for at least four
 cycles. A reset can come in any cycle, also in the middle of a window, which is
-then dropped: if ``rst_n`` is first low in cycle c, no result word of it appears
-after cycle c + 1. ``res_valid`` is low and ``res_word`` is zero from cycle c + 2
-until the first new result. From that cycle of the first reset on, ``res_word``
-is zero in every cycle in which ``res_valid`` is low. A load is taken in any cycle in which
+then dropped: if ``rst_n`` is first low in cycle c, the result words due in
+cycles c and c + 1 still appear, and none after them. ``res_valid`` is low and
+``res_word`` is zero from cycle c + 2 until the first new result. After power-up
+the first reset clears ``res_word`` one cycle later, in cycle c + 3, because its
+gate may be closed until then. From that cycle on, ``res_word`` is zero in every
+cycle in which ``res_valid`` is low. A window dropped by a reset sets no spacing
+for the next one. A load is taken in any cycle in which
 ``rst_n`` is high, the first such cycle included, and never while it is low.
+Cycles are counted by the clock edge that ends them, at which the inputs are
+sampled and the outputs change.
 
 Where requests meet
 -------------------

@@ -381,8 +381,10 @@ Scan is full, with separate chains for ``clk`` and ``ring_clk``. Clock gates are
 coefficient solver while idle, and wide register groups by their load enables.
 The SRAM chip enables are held off while ``scan_en`` is high.
 
-The tile has nine gates behind its port registers. Each gate's enable is a
-flop, so a gate is open in a cycle when its condition held in the cycle before.
+The tile has nine gates behind its port registers. A gate that is open in a
+cycle passes the clock edge that ends it. The word and window gates take their
+enables straight from the ports, and each of the others from a flop, so that
+gate is open in a cycle when its condition held in the cycle before.
 For a load in cycle L (``smp_load`` high at the port), and a window start in
 cycle W (``smp_load`` and ``win_start`` both high), each gate must be open in
 exactly these cycles:
@@ -403,13 +405,14 @@ result           result word            the cycle before ``res_valid`` and the
                                         cycle of ``res_valid``
 ================ ====================== ==========================================
 
-These rules hold once the tile has been out of reset for 18 cycles. Every gate
-but word and window is also open in each cycle after one in which the
-registered reset was low, that is from the second cycle of a reset through the
-first cycle after it. A load in that first cycle then finds its datapath gate
-open. The rules are checked by assertions in the tile's RTL in every
-simulation, and they are what the sign-off mutants of the gate enables are
-answered by.
+A load or a window start that a reset follows opens no gate after the reset.
+Every gate but word and window is also open in each cycle after one in which
+the registered reset was low, that is from the second cycle of a reset through
+the first cycle after it, so a load in that first cycle finds its datapath gate
+open. Assertions in the tile's RTL check these rules in every simulation of it.
+The sign-off command's mutant runs leave assertions out, so the mutants of the
+gate enables are run against the assertions by an own check as well (Verification,
+Mutants and coverage).
 
 Floorplan
 ---------

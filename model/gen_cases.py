@@ -31,6 +31,9 @@ START_BATCH = 400
 START_BATCHES = 24
 START_SPARE = 4
 START_ATTEMPTS = 4
+HALF_GAIN = 8.0
+HALF_WINDOWS = 2
+HALF_ATTEMPTS = 8
 
 # name: (seed, beats, setting, signal)
 CASES = {
@@ -43,10 +46,11 @@ CASES = {
     "reset_pre": (1006, 1500, model.Setting(44, 26, -13, False), "noise"),
     "reset_post": (1007, 2000, model.Setting(30, -20, 51, False), "noise"),
     "window_start": (1008, None, model.Setting(63, 90, -60, False), "start"),
+    "residual_half": (1009, 699, model.Setting(34, 128, -128, False), "half"),
 }
 
 
-def stimulus(seed, beats, signal):
+def stimulus(seed, beats, signal, gain=GAIN):
     """Random PAM4 symbols and the equalized 8-bit samples."""
     rng = np.random.default_rng(seed)
     count = beats * model.LANES
@@ -61,7 +65,7 @@ def stimulus(seed, beats, signal):
     white = rng.standard_normal(count + 1)
     bursts = rng.random(count + 1) < BURST_RATE
     white = np.where(bursts, BURST_SCALE * white, white)
-    noise = GAIN * (white[1:] - COLOUR * white[:-1])
+    noise = gain * (white[1:] - COLOUR * white[:-1])
     samples = np.clip(np.rint(levels + noise), -128, 127).astype(np.int64)
     return symbols, samples
 
@@ -231,6 +235,46 @@ def report_start(samples, table, depth):
         raise SystemExit(f"window_start: flips not seen (tile, state, bit): {gaps}")
 
 
+# Residuals on a half
+
+def sent_path_halves(samples, symbols, setting, depth):
+    """Share of the sent path's residuals that lie exactly on a half."""
+    windows = model.window_count(samples.size, depth)
+    stride = model.WINDOW_STEPS - depth
+    raw, seeds = model.window_inputs(samples, depth, 0, windows)
+    z = model.post_filter(raw, seeds, np.full(windows, setting.alpha))
+    starts = np.arange(windows) * stride
+    sent = symbols[starts[:, None] + np.arange(model.WINDOW_STEPS)[None, :]]
+    before = np.where(starts > 0, symbols[np.maximum(starts - 1, 0)], model.nearest_level(seeds))
+    previous = np.concatenate([before[:, None], sent[:, :-1]], axis=1)
+
+    # Follow the sent symbols through the noise history and the residual
+    isi = setting.alpha * model.UNITS[previous]
+    noise = 4 * z - 4 * model.LEVELS[sent] - isi
+    history_1 = np.concatenate([np.zeros((windows, 1), dtype=np.int64), noise[:, :-1]], axis=1)
+    history_2 = np.concatenate([np.zeros((windows, 2), dtype=np.int64), noise[:, :-2]], axis=1)
+    prediction = setting.p1 * history_1 + setting.p2 * history_2
+    residual_q = 1024 * z - 1024 * model.LEVELS[sent] - 256 * isi - prediction
+    return np.mean((residual_q & 1023) == 512)
+
+
+def half_stimulus(seed, beats, setting, depth):
+    """Noisy stream in which rounding a half down changes windows on every tile."""
+    for attempt in range(HALF_ATTEMPTS):
+        symbols, samples = stimulus(seed + attempt, beats, "noise", HALF_GAIN)
+        plain = model.run(samples, [(0, setting)], depth)
+        down = model.run(samples, [(0, setting)], depth, half_down=True)
+        words = plain.stride // model.LANES
+        changed = np.any(plain.beats().reshape(plain.windows, words)
+                         != down.beats().reshape(plain.windows, words), axis=1)
+        per_tile = [int(np.count_nonzero(changed[tile::TILES])) for tile in range(TILES)]
+        print(f"  seed {seed + attempt}: rounding a half down changes {np.count_nonzero(changed)} "
+              f"of {plain.windows} windows, by tile {per_tile}")
+        if min(per_tile) >= HALF_WINDOWS:
+            return symbols, samples
+    raise SystemExit(f"residual_half: no seed shows the rounding on every tile after {HALF_ATTEMPTS} attempts")
+
+
 def write_hex(path, values, digits):
     lines = [HEADER] + [format(int(value), f"0{digits}x") for value in values]
     path.write_text("\n".join(lines) + "\n")
@@ -243,6 +287,8 @@ def generate(name, directory, depth):
         samples, table = start_stimulus(seed, setting, depth)
         symbols = None
         beats = samples.size // model.LANES
+    elif signal == "half":
+        symbols, samples = half_stimulus(seed, beats, setting, depth)
     else:
         symbols, samples = stimulus(seed, beats, signal)
     result = model.run(samples, [(0, setting)], depth)
@@ -278,6 +324,9 @@ def generate(name, directory, depth):
         print(f"  symbol errors {np.count_nonzero(wrong)} ({wrong.mean():.2e}), "
               f"first payload step {np.count_nonzero(wrong[:, 0])} of {result.windows}, "
               f"saturated errors {saturated} ({saturated / errors.size:.2e})")
+    if signal == "half":
+        share = sent_path_halves(samples, symbols, setting, depth)
+        print(f"  residuals of the sent path on a half {share:.2f}")
     for block in result.blocks:
         print(f"  block {block.index}: R0 {block.r0} R1 {block.r1} R2 {block.r2} "
               f"singular {int(block.singular)} p1 {block.p1} p2 {block.p2} "

@@ -222,13 +222,14 @@ def modulo_argmin(metrics):
     return np.argmin(signed, axis=-1)
 
 
-def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=None):
+def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=None, half_down=False):
     """Payload decisions (symbol index) and errors, and the last path metrics.
 
-    equal_start and start_flip are test hooks and stay off in the block's own
-    arithmetic. equal_start starts every state from 0. start_flip = (state,
-    bit) inverts one bit of the 8-bit starting metric of one state in every
-    window, as a fault in a tile would.
+    equal_start, start_flip and half_down are test hooks and stay off in the
+    block's own arithmetic. equal_start starts every state from 0. start_flip
+    = (state, bit) inverts one bit of the 8-bit starting metric of one state
+    in every window, as a fault in a tile would. half_down rounds a residual
+    that lies exactly on a half down instead of up.
     """
     count = z.shape[0]
     stride = WINDOW_STEPS - depth
@@ -246,6 +247,7 @@ def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=No
         metrics = metrics.copy()
         metrics[:, state] ^= 1 << bit
     first_previous = nearest_level(seeds)
+    half = 511 if half_down else 512
 
     survivors = np.zeros((count, 4, depth), dtype=np.int64)
     decisions_1 = np.zeros((count, 4), dtype=np.int64)
@@ -272,7 +274,7 @@ def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=No
 
         # Compute branch metrics, axes (window, state, predecessor)
         residual_q = 1024 * z[:, k, None, None] - branch_level - branch_isi - prediction[:, None, :]
-        residual = (residual_q + 512) >> 10
+        residual = (residual_q + half) >> 10
         branch = np.minimum(BRANCH_MAX, (residual * residual) >> 2)
 
         # Add, compare, select
@@ -337,13 +339,13 @@ def levinson(r0, r1, r2):
 
 # Whole block
 
-def run(samples, switches, depth=None, equal_start=False, start_flip=None):
+def run(samples, switches, depth=None, equal_start=False, start_flip=None, half_down=False):
     """Run the stream of raw samples through the block.
 
     switches lists (first window, Setting) pairs of the committed sets. In
     learn mode a window uses the learned set applied at its index, which is
-    the set of block b from window we(b) + 16 on. equal_start and start_flip
-    are the test hooks of run_windows.
+    the set of block b from window we(b) + 16 on. equal_start, start_flip and
+    half_down are the test hooks of run_windows.
     """
     if depth is None:
         depth = package_depth()
@@ -371,7 +373,7 @@ def run(samples, switches, depth=None, equal_start=False, start_flip=None):
         raw, seeds = window_inputs(samples, depth, first, stop)
         z = post_filter(raw, seeds, alpha[chunk])
         decisions[chunk], errors[chunk], _ = run_windows(
-            z, seeds, alpha[chunk], p1[chunk], p2[chunk], depth, equal_start, start_flip)
+            z, seeds, alpha[chunk], p1[chunk], p2[chunk], depth, equal_start, start_flip, half_down)
 
     # Run up to each application window, then solve the block that ended
     first = 0

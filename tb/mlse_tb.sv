@@ -242,11 +242,13 @@ module mlse_tb;
 
   // output stream checker state
   logic [63:0] received [CASE_LINES];
+  int arrival [CASE_LINES];
   int expected_total = 0;
   int received_count = 0;
   int checked_count = 0;
   int split_window = CASE_LINES;
   bit split_known = 1'b1;
+  logic [15:0] applied_window = '0;
   bit extra_allowed = 1'b0;
   int mismatches = 0;
 
@@ -292,6 +294,7 @@ module mlse_tb;
     checked_count = 0;
     split_window = CASE_LINES;
     split_known = 1'b1;
+    applied_window = '0;
     extra_allowed = 1'b0;
     mismatches = 0;
   endfunction
@@ -330,6 +333,7 @@ module mlse_tb;
       end else begin
         if (received_count < CASE_LINES) begin
           received[received_count] = {det_symbol, det_error};
+          arrival[received_count] = core_cycle;
         end
         received_count++;
         if (split_known) begin
@@ -895,6 +899,7 @@ module mlse_tb;
     end
     $display("FIGURE payload_per_cycle %0.4f", payload);
     $display("FIGURE survivor_depth %0d", SURVIVOR_DEPTH);
+    note_application((65536 - 1) / (8 * STRIDE_BEATS));
     check_status(case_status[3]);
     expect_no_overflow();
   endtask
@@ -931,9 +936,24 @@ module mlse_tb;
     expect_no_overflow();
   endtask
 
-  // window_start run
+  // window_start run, then residual_half
   task automatic test_window_start();
     load_case("window_start");
+    configure(case_config);
+    open_stream(out_count);
+    send_stream(PACE_AVERAGE, in_count);
+    finish_stream(8000);
+    expect_no_overflow();
+
+    // Start a new stream with a core reset, which also returns COMMIT_COUNT to zero
+    note("core reset before the residual_half stream");
+    core_reset_begin();
+    wait_core_settle();
+    core_reset_end();
+    @(negedge clk);
+    idle_input();
+    load_case("residual_half");
+    commits = 0;
     configure(case_config);
     open_stream(out_count);
     send_stream(PACE_AVERAGE, in_count);
@@ -962,6 +982,19 @@ module mlse_tb;
     expect_register(ADDR_LEARNED_P2, case_status[2]);
   endtask
 
+  // Print when block 0 ended at the output and when window we(0) + 16, the first with its set, began there.
+  function automatic void note_application(input int last_window);
+    int block_end;
+    int first_beat;
+    block_end = 65536 / LANES - 1;
+    first_beat = STRIDE_BEATS * (last_window + 16);
+    if (first_beat < received_count) begin
+      note($sformatf("beat %0d ends block 0 at cycle %0d, beat %0d starts window %0d at cycle %0d, %0d cycles later",
+                     block_end, arrival[block_end], first_beat, last_window + 16, arrival[first_beat],
+                     arrival[first_beat] - arrival[block_end]));
+    end
+  endfunction
+
   // learn_gap run: the window that first uses a learned set must not depend on the input timing. The input
   // pauses after window we(0) + 2 is in, so that windows we(0) + 3 to we(0) + 15 are dispatched long after the
   // solve has ended; the set must still apply from window we(0) + 16, as the model has it.
@@ -982,6 +1015,7 @@ module mlse_tb;
                    last_window));
     send_stream(PACE_GAP, in_count);
     finish_stream(8000);
+    note_application(last_window);
     check_status(case_status[3]);
     expect_no_overflow();
   endtask
@@ -1048,23 +1082,28 @@ module mlse_tb;
     expect_no_overflow();
   endtask
 
-  // Wait for APPLIED_WINDOW to leave window 0, then judge every window by it.
+  // Wait for APPLIED_WINDOW to move on from the last applied window. The first move splits the stream, and
+  // every window is judged by it. Later sets are the second set again, so they only move the window.
   task automatic wait_applied();
     logic [15:0] value;
     int polls;
-    value = 16'h0000;
+    value = applied_window;
     polls = 0;
-    while (value == 16'h0000 && polls < POLL_LIMIT) begin
+    while (value == applied_window && polls < POLL_LIMIT) begin
       reg_read(ADDR_APPLIED, value);
       polls++;
     end
     note($sformatf("mid-traffic set applies from window %0d of %0d", value, windows_of(in_count)));
-    if (value == 16'h0000 || value >= windows_of(in_count)) begin
-      fail($sformatf("APPLIED_WINDOW %0d does not split the %0d windows", value, windows_of(in_count)));
+    if (value <= applied_window || value >= windows_of(in_count)) begin
+      fail($sformatf("APPLIED_WINDOW %0d after %0d does not split the %0d windows", value, applied_window,
+                     windows_of(in_count)));
     end
-    split_window = value;
-    split_known = 1'b1;
-    compare_pending();
+    applied_window = value;
+    if (!split_known) begin
+      split_window = value;
+      split_known = 1'b1;
+      compare_pending();
+    end
   endtask
 
   // core_reset run
@@ -1163,12 +1202,56 @@ module mlse_tb;
     wait_commit("commit after the idle reset");
   endtask
 
+  // Commit the second set and reset the ring, with ring_rst_n first low this many ring cycles after the COMMIT
+  // header. The core must take the whole set, so that APPLIED_WINDOW moves, or nothing.
+  task automatic ring_reset_commit(input int start);
+    logic [15:0] value;
+    logic [7:0] taken;
+    write_set(case_config_b);
+    ring_settle();
+
+    // Send the frame as bare words when the reset cuts it on the way out, so the monitor expects nothing back
+    if (start > 5) begin
+      reg_write(ADDR_COMMIT, COMMIT_LOAD);
+    end else begin
+      ring_word(16'h8000 | ADDR_COMMIT);
+      ring_push(start > 1, 1'b1, COMMIT_LOAD);
+      ring_push(start > 2, 1'b0, 16'h0000);
+    end
+    for (int i = 3; i < start; i++) begin
+      ring_idle();
+    end
+    ring_reset_pulse(10);
+    ring_idle();
+    drops = 0;
+    ring_wait(16);
+
+    // Judge the outcome by COMMIT_COUNT, then by APPLIED_WINDOW and the stream
+    reg_read(ADDR_STATUS, value);
+    taken = value[15:8] - 8'(commits);
+    note($sformatf("ring reset %0d cycles after the COMMIT header: %0s", start,
+                   taken == 8'd0 ? "not taken" : taken == 8'd1 ? "taken whole" : "taken more than once"));
+    if (taken > 8'd1) begin
+      fail($sformatf("COMMIT_COUNT rose by %0d for one commit cut by a ring reset", taken));
+    end
+    if (taken == 8'd1) begin
+      commits++;
+      wait_applied();
+    end else begin
+      expect_register(ADDR_APPLIED, applied_window);
+    end
+    expect_register(ADDR_COMMIT, 16'h0000);
+    expect_register(ADDR_P1, 16'h0000);
+    expect_drops();
+  endtask
+
   // ring_reset run
   task automatic test_ring_reset();
-    logic [15:0] value;
-    load_case("short");
+    load_case("commit");
+    load_sibling("commit_b");
     configure(case_config);
     open_stream(out_count);
+    split_known = 1'b0;
     fork
       send_stream(PACE_HALF, in_count);
       begin
@@ -1184,7 +1267,7 @@ module mlse_tb;
         reg_write(ADDR_P1, 16'h0155);
         reg_write(ADDR_P2, 16'h02AA);
 
-        note("ring reset between a header and its data word");
+        note("ring reset between a header and its data word, then a frame at ring edge 2");
         ring_settle();
         ring_word(16'h8000 | ADDR_CTRL);
         ring_push(1'b0, 1'b1, 16'h0001);
@@ -1201,6 +1284,18 @@ module mlse_tb;
         expect_register(ADDR_ID, ID_VALUE);
         expect_register(ADDR_STATUS, 16'((commits % 256) << 8));
 
+        // A frame one cycle earlier starts while the station is still in reset
+        note("frame at ring edge 1, dropped and counted");
+        ring_settle();
+        ring_reset_pulse(10);
+        ring_word(16'h8000 | ADDR_ALPHA);
+        ring_word(16'h0015);
+        ring_idle();
+        drops = 1;
+        ring_wait(4);
+        expect_register(ADDR_ALPHA, 16'h0000);
+        expect_drops();
+
         note("ring reset ending inside a run of words");
         ring_settle();
         ring_reset_pulse(10);
@@ -1208,24 +1303,34 @@ module mlse_tb;
         ring_word(16'h8000 | ADDR_ALPHA);
         ring_word(16'h0015);
         ring_idle();
+        drops = 1;
         ring_wait(4);
         expect_register(ADDR_ALPHA, 16'h0000);
         expect_register(ADDR_P1, 16'h0000);
+        expect_drops();
 
-        note("commit of the running set after the ring resets");
-        write_set(case_config);
+        note("commits of the second set cut by a ring reset");
+        for (int start = 1; start <= 8; start++) begin
+          ring_reset_commit(start);
+        end
+
+        note("commit of the second set after the ring resets");
+        ring_settle();
+        write_set(case_config_b);
         reg_write(ADDR_COMMIT, COMMIT_LOAD);
         commits++;
         wait_commit("commit after the ring reset");
+        wait_applied();
         if (sent >= in_count) begin
           fail("traffic ended before the ring work did");
         end
       end
     join
     finish_stream(8000);
+    if (!split_known) begin
+      fail("the stream was never split, so no beat was checked");
+    end
     expect_no_overflow();
-    reg_read(ADDR_DROPS, value);
-    note($sformatf("DROP_COUNT %0d after the run across the reset", value));
   endtask
 
   // overflow run

@@ -9,6 +9,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import gen_cases
+import gen_tile_cases
 import mlse_model as model
 
 CASES = Path(__file__).resolve().parent / "cases"
@@ -248,6 +249,37 @@ def test_noisy_stream_misses_start_flips():
     assert not coverage.all()
 
 
+# Residuals on a half (residual_half case)
+
+def test_half_down_hook():
+    # A = 36 puts no residual on a half when p1 = p2 = 0, and A = 34 puts every one there.
+    _, samples = noisy_stream(19, 600, 8.0, 0.6)
+    for alpha, ties in ((36, False), (34, True)):
+        plain = model.run(samples, fixed(alpha), 24)
+        down = model.run(samples, fixed(alpha), 24, half_down=True)
+        changed = np.count_nonzero(plain.beats() != down.beats())
+        print(f"A {alpha}: {changed} beats change when a half rounds down")
+        assert (changed > 0) == ties
+
+
+def test_residual_half_shows_rounding():
+    config = read_hex(CASES / "residual_half.cfg.hex")
+    setting = model.Setting(config[0], model.from_code(config[1], 10), model.from_code(config[2], 10),
+                            bool(config[3]))
+    samples = model.unpack_beats(read_hex(CASES / "residual_half.in.hex"))
+    expected = read_hex(CASES / "residual_half.out.hex")
+    depth = model.package_depth()
+    plain = model.run(samples, [(0, setting)], depth)
+    down = model.run(samples, [(0, setting)], depth, half_down=True)
+    assert plain.beats().tolist() == expected
+    words = plain.stride // model.LANES
+    changed = np.any(plain.beats().reshape(-1, words) != down.beats().reshape(-1, words), axis=1)
+    per_tile = [int(np.count_nonzero(changed[tile::gen_cases.TILES])) for tile in range(gen_cases.TILES)]
+    print(f"{plain.windows} windows, changed by tile {per_tile}")
+    assert setting.alpha % 4 == 2 and not setting.learn
+    assert min(per_tile) >= gen_cases.HALF_WINDOWS
+
+
 # Levinson solve
 
 @pytest.mark.parametrize("r0, r1, r2", [
@@ -424,3 +456,43 @@ def test_output_beat_fields():
     for lane, value in enumerate([0x3F, 0, 0x1F, 0x20, 1, 0, 0, 5]):
         error |= value << (6 * lane)
     assert beat.tolist() == [(symbol << 48) | error]
+
+
+# Tile cases
+
+def read_tile_hex(path):
+    lines = path.read_text().splitlines()
+    assert lines[0] == gen_tile_cases.HEADER
+    return [int(line, 16) for line in lines[1:]]
+
+
+def test_tile_case_fields(tmp_path):
+    # Decode the files by the tile's port fields, independently of the generator, and rerun the model.
+    gen_tile_cases.generate("gaps", tmp_path, 24)
+    windows, depth = read_tile_hex(tmp_path / "tile_gaps.cfg.hex")
+    sets = read_tile_hex(tmp_path / "tile_gaps.set.hex")
+    words = read_tile_hex(tmp_path / "tile_gaps.in.hex")
+    results = read_tile_hex(tmp_path / "tile_gaps.out.hex")
+    result_words = (256 - depth) // 8
+    assert depth == 24
+    assert (len(sets), len(words), len(results)) == (windows, 32 * windows, result_words * windows)
+
+    seeds = np.array([model.from_code(line >> 48, 8) for line in sets])
+    alpha = np.array([(line >> 32) & 0x3F for line in sets])
+    p1 = np.array([model.from_code(line >> 16, 10) for line in sets])
+    p2 = np.array([model.from_code(line, 10) for line in sets])
+    z = np.array([[model.from_code(word >> (9 * lane), 9) for lane in range(8)] for word in words])
+    decisions, errors, _ = model.run_windows(z.reshape(windows, 256), seeds, alpha, p1, p2, depth)
+
+    gray = [0b00, 0b01, 0b11, 0b10]
+    decoded_decisions = []
+    decoded_errors = []
+    for word in results:
+        for lane in range(8):
+            field = (word >> (8 * lane)) & 0xFF
+            decoded_decisions.append(gray.index(field >> 6))
+            decoded_errors.append(model.from_code(field, 6))
+    print(f"{windows} windows, {len(results)} result words decoded")
+    assert decoded_decisions == decisions.reshape(-1).tolist()
+    assert decoded_errors == errors.reshape(-1).tolist()
+    assert len(set(seeds.tolist())) > 1 and np.any(decisions != 0) and np.any(errors != 0)
