@@ -119,6 +119,27 @@ build/$(1)/stamps/final: build/$(1)/vt.odb constraints/$(1).func.sdc flow/finish
 build/$(1)/final.odb: build/$(1)/stamps/final
 	$$(call run,$(1),final,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/finish.tcl)
 
+# The closed database before Vt recovery, finished in the same way into
+# closed/ as the frozen start of the Vt ECO. The finishing script reads
+# vt.odb and the routing summaries of its own folder, so these are linked
+# there to the closed ones.
+build/$(1)/stamps/closed: build/$(1)/eco.odb constraints/$(1).func.sdc flow/finish.tcl flow/picture.tcl \
+  $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/closed/final.odb: build/$(1)/stamps/closed
+	@mkdir -p build/$(1)/closed/reports
+	@ln -sfn ../eco.odb build/$(1)/closed/vt.odb
+	@ln -sfn ../global_route_summary.txt build/$(1)/closed/global_route_summary.txt
+	@ln -sfn ../route_summary.txt build/$(1)/closed/route_summary.txt
+	$$(call run,$(1),closed,$$(subst BUILD_DIR=build/$(1),BUILD_DIR=build/$(1)/closed,$$($(1)_ENV)) \
+	  $$(OPENROAD) -no_init -exit flow/finish.tcl)
+
+build/$(1)/stamps/closed_gds: build/$(1)/closed/final.odb flow/stream.py $$(BLOCK_GDS_$(1)) FORCE | build/$(1)/stamps
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+build/$(1)/closed/final.gds: build/$(1)/stamps/closed_gds
+	$$(call run,$(1),closed_gds,$$(KLAYOUT) -zz -rd platform=$$(FLOW_HOME)/platforms/asap7 -rd design=$(1) \
+	  -rd build=build/$(1)/closed -r flow/stream.py)
+
 # GDS from the final DEF, with the cells' and blocks' layouts merged
 build/$(1)/stamps/gds: build/$(1)/final.odb flow/stream.py $$(BLOCK_GDS_$(1)) FORCE | build/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
@@ -176,15 +197,35 @@ build/mlse/mlse_ss.lib build/mlse/mlse.lef &: build/mlse/stamps/views
 build/mlse/mlse_ff.lib: build/mlse/stamps/views
 	$(call run,mlse,views_ff,$(TOP_VIEWS_ENV) VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl)
 
-tile: build/mlse_tile/final.gds views
+tile: build/mlse_tile/closed/final.gds build/mlse_tile/final.gds views
 views: $(BLOCK_VIEWS_mlse)
-top: build/mlse/final.gds
+top: build/mlse/closed/final.gds build/mlse/final.gds
 
-# Hand-off views: GDS, LEF, SS and FF Liberty, netlist and SPEF of the top,
-# with the SDC of each mode in constraints/
-handoff: build/mlse/final.gds build/mlse/mlse.lef build/mlse/mlse_ss.lib build/mlse/mlse_ff.lib
-	@ls -l build/mlse/final.gds build/mlse/mlse.lef build/mlse/mlse_ss.lib build/mlse/mlse_ff.lib \
-	  build/mlse/final.v build/mlse/final.spef constraints/mlse.func.sdc constraints/mlse.shift.sdc
+# Hand-off views for the DSP's integration: the top's GDS with the tiles
+# merged, its LEF, SS and FF Liberty, the final netlists and SPEF of both
+# levels, an SDC of each mode and the pin order. The SDC files are read back
+# and timed against the flow's own before the list is printed.
+HANDOFF_DIR := build/mlse/handoff
+HANDOFF_SDC := $(HANDOFF_DIR)/mlse.func.sdc $(HANDOFF_DIR)/mlse.shift.sdc
+HANDOFF_FILES := build/mlse/final.gds build/mlse/mlse.lef build/mlse/mlse_ss.lib build/mlse/mlse_ff.lib \
+  build/mlse/final.v build/mlse/final.spef build/mlse_tile/final.v build/mlse_tile/final.spef \
+  $(HANDOFF_SDC) $(HANDOFF_DIR)/mlse.pins.csv
+
+# The final stage writes the netlist and parasitics beside the database
+build/mlse/final.v build/mlse/final.spef: build/mlse/final.odb ;
+build/mlse_tile/final.v build/mlse_tile/final.spef: build/mlse_tile/final.odb ;
+
+# Resolve the port delays of each mode on the routed tree, so that the files
+# read without the sign-off installation
+$(HANDOFF_DIR)/mlse.%.sdc: build/mlse/final.odb constraints/mlse.%.sdc flow/handoff_sdc.tcl $(STAGE_COMMON) \
+  flow/mlse.cfg $(BLOCK_VIEWS_mlse)
+	$(call run,mlse,handoff_sdc_$*,$(mlse_ENV) HANDOFF_MODE=$* $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+
+$(HANDOFF_DIR)/mlse.pins.csv: build/mlse/final.odb flow/pin_order.py
+	$(call run,mlse,pin_order,$(OPENROAD) -python -no_init -threads 1 flow/pin_order.py --odb $< --out $@)
+
+handoff: $(HANDOFF_FILES) check-pin-order check-handoff-sdc
+	@ls -l $(HANDOFF_FILES)
 
 # CI: the model's tests, the bench, the tile through global placement with
 # its checks, and the early sign-off of both levels; the top's needs the
@@ -194,11 +235,13 @@ ci: test-model ci-flow build/mlse/synth.v check-four-state test-scan-bad test-fo
 	signoff run signoff/mlse_tile.toml --early build/mlse_tile/stitched.odb -j $(NUM_CORES) --out build/ci/mlse_tile.early
 	signoff run signoff/mlse.toml --early build/mlse/synth.v -j $(NUM_CORES) --out build/ci/mlse.early
 
-# Whole sign-off of both levels from a clean checkout, tile first, then the
-# project's own checks
-signoff: build/mlse_tile/final.gds views build/mlse/final.gds
+# Whole sign-off of both levels from a clean checkout: each level's closed
+# design, then its Vt ECO, tile first, then the project's own checks
+signoff: tile top
 	signoff run signoff/mlse_tile.toml -j $(NUM_CORES)
+	signoff run signoff/mlse_tile_vt.toml -j $(NUM_CORES)
 	signoff run signoff/mlse.toml -j $(NUM_CORES)
+	signoff run signoff/mlse_vt.toml -j $(NUM_CORES)
 	$(MAKE) checks
 
 ci-flow: build/mlse_tile/stitched.odb check-constraints-mlse_tile check-floorplan-mlse_tile test-floorplan-bad

@@ -8,24 +8,38 @@ what you get from it. The ports and registers are in the interface document.
 Views
 -----
 
-``make handoff`` builds every view from the repository, the tile first. The
-table gives where each one lands.
+``make handoff`` builds every view from the repository, the tile first. It
+then checks the pin order and reads the two SDC files back before it lists
+the files. Nothing under ``build/`` is committed.
 
-================================ ===================================
-view                             file
-================================ ===================================
-GDS of the top, tiles merged     ``build/mlse/final.gds``
-abstract LEF of the top          ``build/mlse/mlse.lef``
-Liberty of the top, SS and FF    ``build/mlse/mlse_ss.lib``, ``mlse_ff.lib``
-final netlists                   ``build/mlse/final.v``, ``build/mlse_tile/final.v``
-SPEF                             ``build/mlse/final.spef``, ``build/mlse_tile/final.spef``
-LEF, Liberty and GDS of the tile ``build/mlse_tile/``
-SDC by mode                      ``constraints/LEVEL.MODE.sdc``
-================================ ===================================
+================================ ================================================ ==========================================
+view                             file                                             checked against
+================================ ================================================ ==========================================
+GDS of the top, tiles merged     ``build/mlse/final.gds``                         KLayout: the top cell places ``mlse_tile``
+                                                                                  eight times, and the tile cell holds its
+                                                                                  layout
+abstract LEF of the top          ``build/mlse/mlse.lef``                          the outline, 412.128 × 206.064 um
+Liberty of the top, SS and FF    ``build/mlse/mlse_ss.lib``, ``mlse_ff.lib``      one corner loaded in each session
+final netlists                   ``build/mlse/final.v``,                          the testbench on the assembled netlists
+                                 ``build/mlse_tile/final.v``
+SPEF                             ``build/mlse/final.spef``,                       the top's file is read by the SDC check
+                                 ``build/mlse_tile/final.spef``
+SDC by mode                      ``build/mlse/handoff/mlse.func.sdc``,            the flow's constraints, within 1 ps at SS
+                                 ``mlse.shift.sdc``
+pin order                        ``build/mlse/handoff/mlse.pins.csv``             the interface document, section Pin order
+LEF, Liberty and GDS of the tile ``build/mlse_tile/``                             used by the top's flow
+================================ ================================================ ==========================================
 
-Each timing view is written in a session with one corner loaded,
-from constraints without a driving cell on the clock port, so that the fast
-view carries the fast clock-to-output.
+The SRAM cells in the GDS are empty, because the kit has no layout for its
+SRAMs. Each timing view is written in a session with one corner loaded, from
+constraints without a driving cell on the clock port, so that the fast view
+carries the fast clock-to-output. The first entry of the ``det_valid``
+clock-to-output table is 836 ps in the SS view and 422 ps in the FF view.
+
+The pin table has one line per signal pin: name, edge, order along the edge
+(from 0, west to east on the south edge and south to north on the west
+edge), layer, and the pin's centre in um. ``make check-pin-order`` compares
+it with the order of the interface document and fails on any difference.
 
 Clocks and resets
 -----------------
@@ -56,6 +70,27 @@ ports           functional mode              shift mode
 The equalizer abuts the ``eq_`` edge, so its registers must launch within the
 445 ps that the block leaves at its south-edge pins.
 
+Integrator constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` count the port delays from the clock's
+mean arrival at the block's registers, which the sign-off installation works
+out when the SDC is read. The hand-off SDC files carry the same clocks,
+uncertainties, derates, case analysis, drivers, loads and exceptions, with
+the clocks propagated and every port delay written as a number against the
+clock's edge at the port. For each clock, the register nearest the mean
+arrival is taken as reference. An input delay is the budget plus the clock's
+rising arrival at that register, and an output delay is the budget minus it.
+The late arrival is used for ``-max`` and the early one for ``-min``, as
+OpenSTA uses a reference pin. A comment in each file names the register and
+its arrivals.
+
+The numbers are worked out at SS on the final database with its extracted
+parasitics, so they must be written again after any change to the layout.
+They do not hold at FF, where the tree is faster (mean arrival 296 ps against
+563 ps at SS). Time the FF corner with the FF Liberty view, or with the
+constraints in ``constraints/`` and the sign-off installation.
+
 Scan
 ----
 
@@ -81,3 +116,34 @@ Register ring
 The ring station passes every frame on three ``ring_clk`` cycles after it
 received it. Count one station for each block on the ring when you set HOP. A
 ring may hold at most 127 stations.
+
+Hand-off checks
+---------------
+
+``make check-handoff-sdc`` times the final top at SS under each hand-off SDC
+file, in a session without the sign-off helper, and under the flow's own
+file. It fails when the worst slack of all paths, of the paths from the
+inputs or of the paths to the outputs differs by more than 1 ps. The last run
+gave these worst slacks, and the port paths agreed within 0.001 ps:
+
+====== ============ ============ ============ ============
+mode   setup, flow  setup, SDC   hold, flow   hold, SDC
+====== ============ ============ ============ ============
+func   31.162 ps    31.162 ps    41.592 ps    41.592 ps
+shift  875.479 ps   875.479 ps   54.136 ps    54.136 ps
+====== ============ ============ ============ ============
+
+``make check-gate-assembled`` runs the top-level testbench on the top's final
+netlist with the tile's final netlist in all eight places, built by
+Verilator with the tile as a hierarchical block. Each cell is simulated with
+the kit's RVT model of its function, the scan flops and the clock gate with
+the scan check's own models, and the SRAMs with the models in ``models/``.
+``scan_en`` is held low by the testbench. A run passes only when the
+testbench prints BENCH PASS at its end. All 12 runs were run with
+``+period_ns=1.111`` and passed, in 1 to 8 seconds each (``workload`` 8 s).
+The whole check takes 3 to 6 minutes, most of it in the Verilator build.
+
+The simulation has no delays, so it checks the function of the netlists and
+not their timing. The tile's SPEF is not read by any hand-off check, the
+merged GDS has no DRC or LVS beyond the sign-off runs of each level, and the
+LEF is not compared with the GDS.

@@ -4,11 +4,17 @@ CHECK_STAGE ?= final
 CHECK_JOBS ?= 4
 CHECK_LOGS := build/checks/logs
 
+# The released design is the Vt ECO, whose sign-off runs end in _vt
+SIGNOFF_SUFFIX ?= _vt
+
 .PHONY: checks check-scan-mlse_tile check-scan-mlse \
   check-four-state check-flat-timing check-flat-timing-routed check-flat-timing-placed check-ir \
-  test-checks-bad test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad
+  check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants \
+  test-checks-bad test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
+  test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad
 
-checks: check-scan-mlse_tile check-scan-mlse check-four-state check-vt-mlse_tile check-vt-mlse check-flat-timing check-ir
+checks: check-scan-mlse_tile check-scan-mlse check-four-state check-vt-mlse_tile check-vt-mlse check-flat-timing check-ir \
+  check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants
 
 # expect_failure NAME,PATTERN,COMMAND: pass only when the command fails and prints PATTERN
 expect_failure = @echo "[checks] $(1) on a bad input"; mkdir -p $(CHECK_LOGS); \
@@ -39,7 +45,7 @@ check-four-state:
 
 # Flat timing reads both levels' netlists and parasitics from their sign-off runs
 check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --source signoff --jobs $(CHECK_JOBS)
+	$(PYTHON) scripts/flat_timing.py --source signoff --run-suffix "$(SIGNOFF_SUFFIX)" --jobs $(CHECK_JOBS)
 
 # The same on the flow's own final netlists and parasitics
 check-flat-timing-routed: build/mlse/final.odb build/mlse_tile/final.odb
@@ -50,10 +56,24 @@ check-flat-timing-placed: build/mlse/place.odb build/mlse_tile/place.odb
 	$(PYTHON) scripts/flat_timing.py --source place --no-parasitics --jobs $(CHECK_JOBS)
 
 check-ir:
-	$(PYTHON) scripts/ir_share.py
+	$(PYTHON) scripts/ir_share.py --top-report build/signoff/mlse$(SIGNOFF_SUFFIX)/report.json \
+	  --block-report build/signoff/mlse_tile$(SIGNOFF_SUFFIX)/report.json
+
+# The top's bench on the final netlists of both levels, the tile's netlist in
+# all eight places. The netlists are read as they stand, and not rebuilt.
+check-gate-assembled:
+	$(PYTHON) scripts/gate_assembled.py --jobs $(CHECK_JOBS)
+
+# Hand-off pin order and integrator constraints
+check-pin-order: build/mlse/handoff/mlse.pins.csv
+	$(PYTHON) scripts/check_pin_order.py --pins $<
+
+check-handoff-sdc: build/mlse/handoff/mlse.func.sdc build/mlse/handoff/mlse.shift.sdc
+	$(PYTHON) scripts/check_handoff_sdc.py --level mlse --jobs $(CHECK_JOBS)
 
 # Each check must fail once on a bad input
-test-checks-bad: test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad
+test-checks-bad: test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
+  test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad
 
 test-scan-bad:
 	$(call expect_failure,scan_cut_chain,the chain reaches nothing after first1,\
@@ -86,3 +106,36 @@ test-ir-bad:
 	$(call expect_failure,ir_share_over,sum over 3%,\
 	  $(PYTHON) scripts/ir_share.py --top-report tests/cases/ir_share_bad/mlse.json \
 	  --block-report tests/cases/ir_share_bad/mlse_tile.json)
+
+# A tile netlist with the AND gate of one sample bit turned into an OR, in
+# all eight places
+test-gate-assembled-bad:
+	@mkdir -p build/checks/gate_assembled_bad
+	$(PYTHON) tests/cases/gate_assembled_bad/and_to_or.py build/mlse_tile/final.v build/checks/gate_assembled_bad/mlse_tile.v
+	$(call expect_failure,gate_assembled_and_to_or,BENCH FAIL,\
+	  $(PYTHON) scripts/gate_assembled.py --tile-netlist build/checks/gate_assembled_bad/mlse_tile.v \
+	  --test +test=workload --build build/checks/gate_assembled_bad --jobs $(CHECK_JOBS))
+
+test-pin-order-bad:
+	$(call expect_failure,pin_order_swapped_lanes,FAIL south: out of order,\
+	  $(PYTHON) scripts/check_pin_order.py --pins tests/cases/pin_order_bad/mlse.pins.csv)
+
+# The functional SDC with the helper dropped and its delays left as written,
+# so that they count from the clock's edge at the port
+test-handoff-sdc-bad:
+	@mkdir -p build/checks/handoff_sdc_bad
+	sed -e '/^source .*sdc\.tcl/d' -e 's/\[at_mean_arrival \([a-z_]*\)\]/{-clock \1}/' \
+	  constraints/mlse.func.sdc > build/checks/handoff_sdc_bad/mlse.func.sdc
+	$(call expect_failure,handoff_sdc_unresolved,handoff_sdc: FAIL,\
+	  $(PYTHON) scripts/check_handoff_sdc.py --level mlse --mode func \
+	  --handoff func=build/checks/handoff_sdc_bad/mlse.func.sdc --build build/checks/handoff_sdc_bad --jobs $(CHECK_JOBS))
+
+# The tile's gate-enable mutants, each in a copy of the RTL, against the
+# gate-rule assertions that the sign-off mutant runs leave out
+check-gate-mutants:
+	$(PYTHON) scripts/gate_mutants.py --jobs $(CHECK_JOBS)
+
+test-gate-mutants-bad:
+	$(call expect_failure,gate_mutants_unseen,FAIL: mutant14,\
+	  $(PYTHON) scripts/gate_mutants.py --mutants tests/cases/gate_mutants_bad/mutants.toml \
+	  --build build/checks/gate_mutants_bad --jobs $(CHECK_JOBS))

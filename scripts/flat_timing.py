@@ -40,6 +40,7 @@ parser.add_argument("--no-parasitics", action="store_true", help="time placed ne
 parser.add_argument("--mode", action="append", help="func or shift (default both)")
 parser.add_argument("--corner", action="append", help="SS or FF (default both)")
 parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE in place of constraints/TOP.MODE.sdc")
+parser.add_argument("--run-suffix", default="", help="sign-off runs are build/signoff/LEVEL plus this, e.g. _vt")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--build", default="build/checks/flat")
 arguments = parser.parse_args()
@@ -72,9 +73,10 @@ netlists = {}
 spefs = {}
 for level in (arguments.top, arguments.block):
     if arguments.source == "signoff":
-        netlists[level] = ROOT / "build" / "signoff" / level / "layout" / "final.v"
+        run = ROOT / "build" / "signoff" / f"{level}{arguments.run_suffix}"
+        netlists[level] = run / "layout" / "final.v"
         for corner in corners:
-            spefs[level, corner] = ROOT / "build" / "signoff" / level / "parasitics" / f"{corner}.spef"
+            spefs[level, corner] = run / "parasitics" / f"{corner}.spef"
         continue
     if arguments.source == "flow":
         netlists[level] = ROOT / "build" / level / "final.v"

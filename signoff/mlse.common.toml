@@ -1,0 +1,51 @@
+# Modes, macros, scan and port budgets shared by the closed design and the Vt ECO
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Both top designs hold the Vt-recovered tile, so levels reads its ECO run
+[[macro]]
+name = "mlse_tile"
+lef = "build/mlse_tile/mlse_tile.lef"
+gds = "build/mlse_tile/final.gds"
+report = "build/signoff/mlse_tile_vt/report.json"
+lib = { slow = "build/mlse_tile/mlse_tile_ss.lib", typical = "build/mlse_tile/mlse_tile_tt.lib", fast = "build/mlse_tile/mlse_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "the core and ring resets are asynchronous inputs, each taken through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config.request_reg", "u_ring.u_config.acknowledge_reg", "u_ring.u_status.request_reg", "u_ring.u_status.acknowledge_reg"]
+reason = "request and acknowledge of the two four-phase handshakes between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config.held_set[*]_reg"]
+reason = "the committed set is held stable while its request is high, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_status.snapshot[*]_reg"]
+reason = "the status snapshot is held stable while its acknowledge is high, and the ring side loads it through a clock gate enabled by the synchronized acknowledge"
