@@ -170,6 +170,7 @@ module mlse_tile_tb;
   int due_label [int];
   int cycle = 0;
   int judged_from = -1;
+  int word_judged_from = -1;
   bit reset_level = 1'b1;
   int expected_count = 0;
   int received_count = 0;
@@ -216,6 +217,7 @@ module mlse_tile_tb;
   endfunction
 
   // Judge both outputs in every cycle from cycle c + 2 of the first reset on.
+  // After power-up that reset clears res_word a cycle later, in c + 3.
   always @(posedge clk) begin
     cycle++;
     if (cycle > WATCHDOG_CYCLES) begin
@@ -226,6 +228,7 @@ module mlse_tile_tb;
       drop_after(cycle + 1);
       if (judged_from < 0) begin
         judged_from = cycle + 2;
+        word_judged_from = cycle + 3;
       end
     end
     reset_level = rst_n;
@@ -247,7 +250,7 @@ module mlse_tile_tb;
     end else if (judged_from >= 0 && cycle >= judged_from) begin
       if (res_valid !== 1'b0) begin
         fail($sformatf("res_valid %b in cycle %0d, where no result word is due", res_valid, cycle));
-      end else if (res_word !== '0) begin
+      end else if (res_word !== '0 && cycle >= word_judged_from) begin
         fail($sformatf("res_word %h while res_valid is low in cycle %0d", res_word, cycle));
       end
     end
