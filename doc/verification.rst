@@ -20,7 +20,9 @@ run                     what it checks
 ======================= ==============================================================
 ``test=workload``       learn mode at exactly the maximum average rate with the largest
                         burst, two coefficient updates, status at the end, and
-                        ``FIGURE payload_per_cycle`` over 8 × 256 cycles
+                        ``FIGURE payload_per_cycle`` over 8 × 256 cycles; it also prints
+                        how many cycles after the last beat of block 0 the first beat
+                        of window we(0) + 16 arrives
 ``test=bursts``         random gaps and bursts, one of them to the bound
 ``test=one_bank``       beats back to back with gaps that keep the tiles in step,
                         then a burst to the bound, with no overflow
@@ -32,36 +34,105 @@ run                     what it checks
                         edge that the interface allows and one before it; from idle,
                         three commits while the core is in reset, then a write of P1
                         without a commit, and a stream that must use the committed P1
-``test=ring_reset``     ring reset in the middle of a frame while traffic runs, a frame
-                        at the first ring edge allowed
+``test=ring_reset``     on the ``commit`` and ``commit_b`` cases while traffic runs: a
+                        ring reset in the middle of a frame, a frame at ring edge 1
+                        (dropped and counted) and one at edge 2 (taken), a run of words
+                        across the end of a reset, then eight commits of the second set,
+                        each cut by a ring reset that starts one to eight ring cycles
+                        after the COMMIT header (see below), and a last commit
 ``test=overflow``       beats beyond the bound until OVERFLOW sets, then CLEAR
 ``test=registers``      reset values, read and write, unmapped addresses, read-only
                         registers, malformed frames, HOP passed on
 ``test=window_start``   a case searched with the model so that a flip of any bit of
-                        any state's starting metric changes the output on every tile
+                        any state's starting metric changes the output on every tile,
+                        then a core reset and the ``residual_half`` case, in which about
+                        half of the residuals and every output error lie on a half
 ``test=learn_gap``      the workload case in learn mode with a pause of 2,000 cycles
                         after window we(0) + 2 is in, so that windows we(0) + 3 to
                         we(0) + 15 start long after the solve: output bit-exact to
                         the model, which applies the set from window we(0) + 16
 ======================= ==============================================================
 
-Two of these runs were each seen to fail once on a copy of the RTL with a
-fault of the second review put back (DR-12 and DR-14 in doc/design_review.rst);
-the copies were not committed:
+In ``test=ring_reset`` each commit cut by a ring reset must have one of the two
+outcomes that the interface allows. The bench reads COMMIT_COUNT after the
+reset. If it rose by one, the set was taken whole: APPLIED_WINDOW must move to
+a later window, and the stream must match ``commit_b`` from the first such
+window on. If it did not rise, APPLIED_WINDOW must stay where it was. A rise by
+two or more fails. In both cases COMMIT must read zero (not busy), the holding
+registers zero and DROP_COUNT zero. On the RTL a reset that starts one cycle
+after the header (with the data word) finds the commit executed but not yet
+launched, and the core does not take it. From two cycles on the request is
+already up, and the core takes the set whole.
 
-* ``test=learn_gap`` against a coefficient unit that applies a learned set at
-  the first dispatch after the solve: the first mismatch is in window 285,
-  while ``test=workload`` with its own pacing first misses in window 293, so the
-  window moved with the input timing.
-* ``test=core_reset`` against a crossing that loads α, p1 and p2 from the
-  holding registers when a deferred commit is sent: a mismatch in the first
-  window of the stream with the uncommitted P1. The earlier form of this run,
-  which wrote nothing after the commits, passed on that copy.
+Both reset runs give the access in the first cycle that the interface allows.
+In ``test=core_reset`` the stream after the reset in mid-traffic starts with the
+beat at edge 18, and random beats at edges 0 to 17 must be ignored. In
+``test=ring_reset`` a frame whose header arrives at ring edge 2 is executed,
+and one at edge 1 is dropped and counted once.
 
 The model has its own tests (``tests/test_model.py``): noise-free input, the
 cold start of a window against a variant with equal starting metrics, the
-Levinson cases, the application window of a learned set, and D from the
-package.
+Levinson cases, the application window of a learned set, D from the
+package, and the ``residual_half`` case against the model with every half
+rounded down.
+
+Fault demonstrations
+--------------------
+
+Each check below was seen to fail on a copy of the RTL with one fault put in,
+built and run alone with the sign-off command's Verilator line. The copies were
+not committed. The first two faults are those of DR-12 and DR-14 of the design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - run
+     - fault in the copy
+     - first failure
+   * - ``test=learn_gap``
+     - the coefficient unit applies a learned set at the first dispatch
+       after the solve
+     - window 285, while ``test=workload`` with its own pacing first
+       misses in window 293, so the window moved with the input timing
+   * - ``test=core_reset``
+     - the crossing loads α, p1 and p2 from the holding registers when a
+       deferred commit is sent
+     - the first window of the stream with the uncommitted P1 (the
+       earlier form of the run, which wrote nothing after the commits,
+       passed)
+   * - ``test=window_start``
+     - ``tile_sample.sv`` adds 511 instead of 512 before the residual's
+       shift, so a half rounds down
+     - beat 3 (window 0) of ``residual_half``: symbol 6458 error
+       7dbc7e583e4a, expected symbol e4d8 error 2dbc6dd83e4a. The
+       ``window_start`` phase passes.
+   * - ``test=ring_reset``
+     - the ring reset no longer cancels a launch decided in the same
+       cycle, and it clears the p1, p2 half of the set in flight
+     - the reset one cycle after the header now delivers the new α with
+       p1 = p2 = 0. COMMIT_COUNT rises by one, APPLIED_WINDOW moves to
+       22, and beat 639 (window 22) reads symbol 7ffc error cc5f8808fcbb,
+       expected symbol 7fe4 error cc5f88e394bb.
+   * - ``test=ring_reset``
+     - a commit in flight stays pending through a ring reset and is sent
+       again after it
+     - the reset two cycles after the header: "COMMIT_COUNT rose by 2 for
+       one commit cut by a ring reset"
+   * - ``test=ring_reset``
+     - the station ignores whether the header and data word arrived while
+       it was out of reset
+     - "unexpected ring frame ff02 0015", then ALPHA reads 0015 (expected
+       0000) and DROP_COUNT 0000 (expected 0001)
+   * - ``test=core_reset``
+     - the core reset ends one edge early, so the beat at edge 17 is
+       taken
+     - beat 0 of the first stream after power-on, which every run checks
+
+The half-down copy also fails ``test=workload`` (first at beat 160, window 5),
+because in learn mode windows 0 to 297 use p1 = p2 = 0, and with A = 38 every
+residual of those windows lies on a half.
 
 Mutants and coverage
 --------------------
@@ -84,49 +155,77 @@ survivor                                                      reason
 ``ring_status_crossing.sv``: capture while acknowledged       changes only when a snapshot is taken, which
                                                               the ports cannot see without metastability
 ``feeder_buffer.sv``: SRAM enable stuck at 1                  reads while idle, which no output uses
-``feeder_filter.sv``: reset of ``fetch_valid`` lost           not analysed yet
-``coef_solver.sv``: case ``CHECK2`` stuck                     not analysed yet
+``feeder_filter.sv``: reset of ``fetch_valid`` lost           equivalent at the ports, see below
+``coef_solver.sv``: case ``CHECK2`` stuck                     equivalent at the ports, see below
 ============================================================= ===============================================
 
-The last two are open: each may still be caught by a better test.
+Without its reset, ``fetch_valid`` still follows ``access_valid`` of the sample
+buffer, which has its own reset. So the mutant differs only in the first
+cycles of an internal core reset, which lasts at least 16 cycles. In those
+cycles ``fetch_valid`` can only enable a write of ``last_sample``, because the
+reset holds ``product_valid``, ``center_load`` and ``center_start`` low and
+keeps both filter gates open anyway. ``last_sample`` of a tile is read only for words 1
+to 31 of a window, and word j − 1 of the same window always writes it first,
+while word 0 takes the seed. No input sequence can therefore change an output.
 
-The tile's own sign-off run (``tile_signoff_2``, on the routed tile of run
-``tile_route_3``) draws its mutants inside ``mlse_tile`` alone and tests them
-through the top's bench. It caught 26 of the 30 drawn over all modules, but
-only 11 of the 20 in control logic, against the 14 needed, so
-``mlse_tile:mutants:control`` stands in ``signoff/pending`` as a tool item.
-The control survivors are:
+In the solver, ``saturate`` is read only in state ``CLAMP2``. With the case
+match stuck, it is loaded with ``m2_large`` in every cycle of a solve instead of
+only in ``CHECK2``. ``m2_large`` depends only on ``numerator`` and ``divisor``,
+which change only at the start of a solve and in ``RESIDUAL``, so it holds the
+same value from ``CHECK2`` through ``DIVIDE2`` to ``CLAMP2``, and ``CLAMP2`` reads
+what it reads without the mutant. Between solves the solver clock is gated off,
+and a new solve always passes ``CHECK2`` again before ``CLAMP2``. No input
+sequence can change an output.
 
-================================================================= ==========================================
-survivor                                                          reason
-================================================================= ==========================================
-``datapath_enable``, ``slope_enable`` stuck at 1                  a gate left open loads the same values
-                                                                  again, which nothing reads
-``window_first`` or ``smp_load && win_start`` inverted in the     the coefficient and product registers
-slope and product enables                                         take the same value one cycle later,
-                                                                  before the window's first use
-``drain`` compare stuck at 1, a ``drain`` bit stuck at 1 in       keeps the datapath gate open longer
-reset
-reset values of ``slope_enable``, ``line_enable`` and             the gated registers have no reset, so
-``datapath_enable``                                               opening their gate in reset shows nowhere
-================================================================= ==========================================
+The sign-off proof did not decide either of them within its time, so both
+stay listed as survivors. A mutants run of the same draw with the bench as it
+now stands again catches 26 of 30 and 17 of 20, with the same seven survivors.
 
-Each of these changes only when registers are clocked, not what they hold when
-it is read, so no test at the ports can catch it. The check would set such a
-mutant aside by proof, but at the tile's size the proof does not finish within
-its time. The first bench run in which one of them fails would show a real
-fault of the gating, so they stay listed rather than waived.
+The tile's sign-off runs draw their mutants inside ``mlse_tile`` alone and
+test them with the tile's own bench (Tile testbench, below). The closed design
+and its Vt ECO share the draw, since the ECO changes no RTL. The earlier runs,
+which tested the tile through the top's bench, caught only 11 of 20 in control
+logic. The tile bench catches 27 of 30 over all modules and 14 of 20 in
+control, which meets both bars. Its survivors are listed under Tile testbench.
+
+Six of the control survivors are clock-gate enables that open a gate in more
+cycles than the specification allows (Specification, Clocks and resets).
+Under the tile's port contract they change only when the gated registers are
+clocked, not what they hold when read, so no port shows them. Assertions in
+``tile_control`` check the gate rules in every simulation of the RTL, but the
+sign-off command simulates its mutants on the RTL as Yosys reads it, without
+assertions. ``make check-gate-mutants`` therefore applies each gate-enable
+survivor of the earlier draw (ten edits, in ``tests/cases/gate_mutants.toml``)
+to a copy of the RTL and runs the tile bench with the assertions. Every one of
+them trips an assertion, and the copy without an edit passes all seven runs.
+Its bad input is the reset value of ``word_count``, which the assertions cannot
+see, and the check reports it as not caught.
 
 Known weaknesses
 ----------------
 
 - ``scan_out`` is not checked by the bench, so mutants on its tie in the RTL
   would survive. Scan is checked by the scan shift simulation of the netlists.
-- A fault in the residual's rounding changes only a few windows of the
-  workload, so such a fault in the RTL is hard for the bench to see.
-- A dispatch that waits for a late learned set, the wraps of the 16-bit
-  counters in status, and a commit in flight during a ring reset are not
-  exercised.
+- No run makes a dispatch wait for a late learned set, and no input sequence
+  can. Window we(b) + 16 runs on the tile of window we(b), after window
+  we(b) + 8, so it is dispatched at least 512 cycles after window we(b). The
+  results of window we(b), the last beat of block b among them, leave within
+  about 270 cycles of its dispatch, which leaves about 240 cycles for a solve
+  of at most 128. ``test=workload``, at the maximum rate, prints 499 cycles
+  between the last beat of block 0 and the first beat of window 298, and
+  ``test=learn_gap`` prints 2,483. The wait for a late set is therefore never
+  active in the bench, and ``test=learn_gap`` shows only that the set does not
+  apply earlier than window we(0) + 16.
+- The wraps of the 16-bit counters in status (APPLIED_WINDOW, BLOCK_COUNT,
+  DROP_COUNT) are not exercised, since each needs 65,536 windows, blocks or
+  dropped runs. COMMIT_COUNT wraps in ``test=registers``.
+- In ``test=ring_reset`` the core declines the set at one reset start only, and
+  every cut commit is alone. A commit waiting as the pending set behind a
+  handshake when the ring resets is not exercised. A pending commit that a
+  faulty crossing keeps through the reset and sends afterwards is taken whole,
+  which the bench accepts, because the ports cannot tell it from a commit
+  already launched. The same copy fails one cycle later, where it sends the
+  set twice.
 - The starting-metric case sees most bit flips only where they lower a
   saturated metric. A flip that raises a metric is seen in 12 of the 256 tile,
   state and bit combinations.
@@ -135,3 +234,145 @@ Known weaknesses
   analysis.
 - The tile's control survivors are analysed by reading, not proved: neither
   the sign-off proof nor an own check has shown that they change no output.
+
+Tile testbench
+--------------
+
+The tile has its own self-checking testbench (``tb/mlse_tile_tb.sv``), which
+the tile's sign-off configuration runs in place of the top's bench. It is
+written from the tile ports section of the interface document, places
+``mlse_tile`` once as ``dut`` and uses only its ports, with ``scan_en`` low
+and ``scan_in`` at zero. Its windows and expected result words come from the
+tile case generator (Test cases, section "Tile cases").
+
+The stimulus keeps to the port contract. A window is 32 loads eight cycles
+apart, with ``win_start`` high only with word 0, and the next window starts
+8·k cycles after the last load of the previous one. ``smp_word``, ``smp_seed``
+and the coefficients are random in every cycle in which the tile does not read
+them. ``rst_n`` is low for at least four cycles with no load, and a window can
+start in the first cycle after it.
+
+Every run judges both outputs in every cycle:
+
+- A load of word j ≥ D/8 in cycle L books result word j − D/8 for cycle
+  L + 18. In that cycle ``res_valid`` must be high and ``res_word`` must equal
+  the model's word bit for bit.
+- In every other cycle from cycle c + 2 of the first reset, ``res_valid`` must
+  be low and ``res_word`` zero.
+- When ``rst_n`` is first low in cycle c, the words booked after cycle c + 1
+  are dropped. Words booked for c and c + 1 must still appear.
+- At the end no booked word may be left, and the count received must equal the
+  count booked.
+
+A watchdog stops a run after 40,000 cycles. The clock-gate assertions in the
+tile's RTL are active in every run, and none of them fired.
+
+================== ====================================================================
+run                what it checks
+================== ====================================================================
+``test=workload``  the 48 windows of ``tile_workload`` back to back at the maximum
+                   rate (k = 1) with four sets, exactly 29 result words per 256 cycles
+                   over 47 whole windows, ``FIGURE result_words_per_cycle``,
+                   ``FIGURE payload_per_cycle`` and ``FIGURE cycles``
+``test=gaps``      16 windows with k = 1, 2 and 3, so that a window starts inside or
+                   just after the 17-cycle drain of the one before, and idle gaps of
+                   320 to 960 cycles
+``test=reset``     after power-on, a reset in mid-window at full rate first low one
+                   cycle before a result word (which must still appear) and one first
+                   low two cycles before it (which must not), one in the cycle after a
+                   load, one while the last result words drain, and one from idle,
+                   each followed by a window whose first load is in the first cycle
+                   with ``rst_n`` high and by the window after it
+``test=rounding``  the 26 windows of ``tile_rounding``: branch residuals and output
+                   errors on a half, and A, P1 and P2 at their code limits
+``test=start``     the 25 windows of ``tile_start``, which together show a flip of any
+                   bit of any starting metric
+``test=extremes``  full-scale samples, errors saturated both ways, seeds on the ties
+                   of the nearest level and at full scale
+``test=random``    64 windows of ``tile_workload`` in random order with k from 1 to
+                   60. One window in six is cut by a reset up to 20 cycles after any
+                   of its loads, and one in ten is followed by a reset within 40
+                   cycles of its last load (``+seed``, 1 by default)
+================== ====================================================================
+
+Results
+~~~~~~~
+
+All seven runs pass on the RTL with the sign-off command, and on the
+synthesized and final netlists from its three random starts and from all ones.
+On the RTL the runs take 0.2 s together, against the 40 s allowed.
+
+================== ======== ========
+run                cycles   seconds
+================== ======== ========
+``test=workload``  12,321   0.040
+``test=gaps``      6,577    0.021
+``test=reset``     3,632    0.012
+``test=rounding``  6,753    0.025
+``test=start``     6,497    0.025
+``test=extremes``  4,169    0.014
+``test=random``    19,180   0.058
+================== ======== ========
+
+``test=workload`` gives 0.1133 result words per cycle (29/256), which is 0.906
+payload decisions per cycle for one tile. Coverage of the tile's RTL is 100% of
+lines (217 of 217) and 100% of branches (68 of 68). The mutants draw caught 27
+of 30 over all modules and 14 of 20 in control logic, which meets both bars.
+The survivors are:
+
+================================================================ ==============================================
+survivor                                                         reason
+================================================================ ==============================================
+``tile_base.sv``: bit 7 of the saturated ``base`` value stuck    not analysed; neither ``test=extremes`` nor
+at 0                                                             trial cases of uniformly random samples and
+                                                                 coefficients catch it
+``clock_gate.sv``: test enable of the history gate stuck at 1    the gate opens in more cycles, which shows at
+                                                                 no port
+``tile_control.sv``: bit 4 of the reset value of ``word_count``  not visible in any run, since every window
+                                                                 begins with ``win_start``
+``datapath_enable`` and ``slope_enable`` stuck at 1, the         each changes only when a gate is open, not
+``drain`` compares stuck at 1, a ``drain`` bit stuck at 1 in     what the gated registers hold when read
+reset, and the reset condition of ``line_enable`` lost
+================================================================ ==============================================
+
+The gate assertions in the RTL catch every gate-enable survivor in the
+project's own check (Mutants and coverage, above), but the sign-off command
+simulates its mutants without assertions.
+
+Faults shown
+~~~~~~~~~~~~
+
+Two faults were each put into a copy of the tile's RTL outside the repository
+and run with the sign-off command's Verilator line. The copies were not
+committed.
+
+====================================== ============================================================
+fault                                  outcome
+====================================== ============================================================
+the output error's rounding offset     ``test=workload``, ``gaps``, ``rounding`` and ``random`` fail
+adds 1 instead of 2, so a half         at the first result word, for example "window 0 result word 0
+rounds down                            lane 0: decision 00 error 19, expected decision 00 error 20".
+                                       ``test=reset``, ``start`` and ``extremes`` pass, because their
+                                       values of A (0, 1, 44 and 63) put no output error on a half
+``res_valid`` and ``res_word``         every run fails, with "window 0 result word 0 missing:
+registered once more, one cycle late   res_valid 0 in cycle 50" and then "res_valid 1 in cycle 51,
+                                       where no result word is due"
+====================================== ============================================================
+
+Not checked
+~~~~~~~~~~~
+
+- ``scan_out`` and operation with ``scan_en`` high.
+- ``win_start`` high in a cycle without a load, which the interface says the
+  tile ignores. The bench keeps it low.
+- Values of z outside −254 to 252, which the top cannot send although the port
+  holds −256 to 255.
+- Stimulus outside the contract: loads not eight cycles apart, gaps that are
+  not a multiple of eight cycles, and loads while ``rst_n`` is low.
+- The outputs before the first reset.
+- The clock-gate rules, which only the assertions in the RTL check.
+- ``res_word`` in cycle c + 2 of the power-up reset. From a random state its
+  gate can stay closed until then, so the interface gives c + 3 for that
+  reset, and the bench judges ``res_word`` from c + 3 (``res_valid`` from
+  c + 2). With the earlier rule of c + 2, ``test=reset`` failed 2 of 40
+  random starts. It now passes all 40.
