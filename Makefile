@@ -227,22 +227,35 @@ $(HANDOFF_DIR)/mlse.pins.csv: build/mlse/final.odb flow/pin_order.py
 handoff: $(HANDOFF_FILES) check-pin-order check-handoff-sdc
 	@ls -l $(HANDOFF_FILES)
 
-# CI: the model's tests, the bench, the tile through global placement with
-# its checks, and the early sign-off of both levels; the top's needs the
+# CI: the model's tests, both benches, the tile through global placement
+# with its checks, and the early sign-off of both levels; the top's needs the
 # tile's views
-ci: test-model ci-flow build/mlse/synth.v check-four-state test-scan-bad test-four-state-bad test-ir-bad
+ci: test-model ci-flow build/mlse/synth.v check-four-state test-scan-bad test-four-state-bad test-ir-bad \
+  check-gate-mutants test-gate-mutants-bad test-pin-order-bad
 	signoff run signoff/mlse.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
+	signoff run signoff/mlse_tile.toml --only lock,design,bench -j $(NUM_CORES) --out build/ci/tile_function
 	signoff run signoff/mlse_tile.toml --early build/mlse_tile/stitched.odb -j $(NUM_CORES) --out build/ci/mlse_tile.early
 	signoff run signoff/mlse.toml --early build/mlse/synth.v -j $(NUM_CORES) --out build/ci/mlse.early
 
 # Whole sign-off of both levels from a clean checkout: each level's closed
-# design, then its Vt ECO, tile first, then the project's own checks
-signoff: tile top
-	signoff run signoff/mlse_tile.toml -j $(NUM_CORES)
-	signoff run signoff/mlse_tile_vt.toml -j $(NUM_CORES)
-	signoff run signoff/mlse.toml -j $(NUM_CORES)
-	signoff run signoff/mlse_vt.toml -j $(NUM_CORES)
+# design, then its Vt ECO, tile first, then the project's own checks. The Vt
+# ECO is the released design, so its runs take the release bars, under which
+# nothing may be open.
+# The two designs of a level can run side by side (make -j 2 signoff), each
+# with NUM_CORES threads.
+signoff: signoff-mlse signoff-mlse_vt
 	$(MAKE) checks
+
+signoff-mlse_tile: tile
+	signoff run signoff/mlse_tile.toml -j $(NUM_CORES)
+signoff-mlse_tile_vt: tile
+	signoff run signoff/mlse_tile_vt.toml --release -j $(NUM_CORES)
+signoff-mlse: top signoff-mlse_tile signoff-mlse_tile_vt
+	signoff run signoff/mlse.toml -j $(NUM_CORES)
+signoff-mlse_vt: top signoff-mlse_tile signoff-mlse_tile_vt
+	signoff run signoff/mlse_vt.toml --release -j $(NUM_CORES)
+
+.PHONY: signoff-mlse_tile signoff-mlse_tile_vt signoff-mlse signoff-mlse_vt
 
 ci-flow: build/mlse_tile/stitched.odb check-constraints-mlse_tile check-floorplan-mlse_tile test-floorplan-bad
 

@@ -93,7 +93,7 @@ The 1 + αD post-filter is applied to the raw samples of each window:
    z(n) = x(n) + ((A · x(n−1) + 32) >> 6)
 
 where x(n−1) of the window's first step is its seed. The sum lies within
-−255 and 252 for every input, so the 9-bit saturation that the format allows
+−254 and 252 for every input, so the 9-bit saturation that the format allows
 for is never reached and is not built. The A used for a whole window is the one
 taken at the window's dispatch.
 
