@@ -20,3 +20,7 @@ top_signoff_2,mlse,signoff,-3581.3,-3581.3,16.1,0,0,3587.3,27870,4d76578
 top_signoff_3,mlse,signoff,31.2,0.0,16.1,0,0,3587.3,27870,fb90a08
 tile_signoff_3,mlse_tile,signoff,25.0,0.0,12.7,0,0,3288.6,25044,1ed228c
 top_signoff_4,mlse,signoff,31.2,0.0,16.1,0,0,3587.3,27870,1ed228c
+tile_signoff_4,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,54d9967
+tile_vt_signoff_1,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,54d9967
+top_signoff_5,mlse,signoff,42.0,0.0,16.1,0,0,3587.3,27870,54d9967
+top_vt_signoff_1,mlse,signoff_vt,31.2,0.0,16.1,0,0,3587.3,27870,54d9967

@@ -10,15 +10,15 @@ mlse,exceptions,14
 mlse,hold_slack_ns,0.016088
 mlse,max_delays_ns,1.111
 mlse,period_ns,1.111
-mlse,power_mw,134.108
-mlse,setup_slack_ns,0.031162
+mlse,power_mw,147.377
+mlse,setup_slack_ns,0.042046
 mlse,synth_cells,23195
 mlse,throughput_ratio,1
 mlse,timed_endpoints,15618
 mlse,wire_length_um,246544
-mlse_tile,bench_cycles,23761
-mlse_tile,bench_payload_per_cycle,7.25
-mlse_tile,bench_survivor_depth,24
+mlse_tile,bench_cycles,12321
+mlse_tile,bench_payload_per_cycle,0.9062
+mlse_tile,bench_result_words_per_cycle,0.1133
 mlse_tile,cell_area_um2,3288.61
 mlse_tile,core_area_um2,5593.7
 mlse_tile,die_area_um2,5803.42
@@ -26,8 +26,40 @@ mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
 mlse_tile,hold_slack_ns,0.012712
 mlse_tile,period_ns,1.111
-mlse_tile,power_mw,9.06835
-mlse_tile,setup_slack_ns,0.025013
+mlse_tile,power_mw,10.9724
+mlse_tile,setup_slack_ns,0.049527
 mlse_tile,synth_cells,23667
 mlse_tile,timed_endpoints,9856
 mlse_tile,wire_length_um,110298
+mlse_tile_vt,bench_cycles,12321
+mlse_tile_vt,bench_payload_per_cycle,0.9062
+mlse_tile_vt,bench_result_words_per_cycle,0.1133
+mlse_tile_vt,cell_area_um2,3288.61
+mlse_tile_vt,core_area_um2,5593.7
+mlse_tile_vt,die_area_um2,5803.42
+mlse_tile_vt,excepted_endpoints,0
+mlse_tile_vt,exceptions,2
+mlse_tile_vt,hold_slack_ns,0.012712
+mlse_tile_vt,period_ns,1.111
+mlse_tile_vt,power_mw,10.6973
+mlse_tile_vt,setup_slack_ns,0.025013
+mlse_tile_vt,synth_cells,23667
+mlse_tile_vt,timed_endpoints,9856
+mlse_tile_vt,wire_length_um,110298
+mlse_vt,bench_cycles,23761
+mlse_vt,bench_payload_per_cycle,7.25
+mlse_vt,bench_survivor_depth,24
+mlse_vt,cell_area_um2,3587.31
+mlse_vt,core_area_um2,83836.2
+mlse_vt,die_area_um2,84924.7
+mlse_vt,excepted_endpoints,384
+mlse_vt,exceptions,14
+mlse_vt,hold_slack_ns,0.016088
+mlse_vt,max_delays_ns,1.111
+mlse_vt,period_ns,1.111
+mlse_vt,power_mw,147.14
+mlse_vt,setup_slack_ns,0.031162
+mlse_vt,synth_cells,23195
+mlse_vt,throughput_ratio,1
+mlse_vt,timed_endpoints,15618
+mlse_vt,wire_length_um,246544
