@@ -167,14 +167,17 @@ module tile_control
     return found;
   endfunction
 
-  // Open every gate after a cycle in reset
+  // Open every gate after a cycle in reset. The properties are written
+  // without implication, which Icarus cannot parse, and $past of a constant
+  // reads 0 until that many cycles have run.
   gates_open_in_reset: assert property (@(posedge clk)
-    !reset_n |=> datapath_enable && product_enable && slope_enable && variant_enable &&
-                 history_enable && line_enable && result_enable);
+    !$past(1'b1) || $past(reset_n) ||
+    (datapath_enable && product_enable && slope_enable && variant_enable &&
+     history_enable && line_enable && result_enable));
 
   // Open each gate in its cycles after a load or a window start, and only then
   gates_follow_loads: assert property (@(posedge clk)
-    $past(1'b1, 17) && $past(reset_n) |->
+    !$past(1'b1, 17) || !$past(reset_n) ||
       datapath_enable == seen(
         {$past(smp_load, 17), $past(smp_load, 16), $past(smp_load, 15), $past(smp_load, 14),
          $past(smp_load, 13), $past(smp_load, 12), $past(smp_load, 11), $past(smp_load, 10),
@@ -209,7 +212,7 @@ module tile_control
          $past(reset_n, 1)}, 16, 16)));
 
   gates_follow_starts: assert property (@(posedge clk)
-    $past(1'b1, 17) && $past(reset_n) |->
+    !$past(1'b1, 17) || !$past(reset_n) ||
       product_enable == seen(
         {12'd0, $past(smp_load && win_start, 5), $past(smp_load && win_start, 4),
          $past(smp_load && win_start, 3), $past(smp_load && win_start, 2),
@@ -237,6 +240,7 @@ module tile_control
 
   // Open the result gate to load a word and to clear it a cycle later
   result_gate_follows_results: assert property (@(posedge clk)
-    $past(1'b1, 2) && $past(reset_n) && $past(reset_n, 2) |-> $past(result_enable) == (res_valid || $past(res_valid)));
+    !$past(1'b1, 2) || !$past(reset_n) || !$past(reset_n, 2) ||
+    $past(result_enable) == (res_valid || $past(res_valid)));
 
 endmodule

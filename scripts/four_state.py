@@ -41,10 +41,11 @@ absent = [str(path.relative_to(ROOT)) for path in sources if not path.exists()]
 if absent:
     stop(f"missing {', '.join(absent)}")
 
-# Compile with Icarus
+# Compile with Icarus, leaving out the RTL's concurrent assertions, which it
+# cannot run; the benches run them under Verilator
 progress(f"compiling {len(files)} design files with Icarus")
 image = build / "four_state.vvp"
-compiled = subprocess.run(["iverilog", "-g2012", "-o", str(image), "-s", "four_state_tb", *map(str, sources)],
+compiled = subprocess.run(["iverilog", "-g2012", "-gsupported-assertions", "-o", str(image), "-s", "four_state_tb", *map(str, sources)],
                           capture_output=True, text=True)
 (build / "compile.log").write_text(compiled.stdout + compiled.stderr)
 if compiled.returncode != 0:
