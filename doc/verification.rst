@@ -137,11 +137,11 @@ residual of those windows lies on a half.
 Mutants and coverage
 --------------------
 
-The top's sign-off run (``top_signoff_2``, with the twelve runs of the bench)
-passed coverage at 99.1% of lines and 98.0% of branches, and caught 26 of 30
-mutants over all modules and 17 of 20 in control logic. The survivors of the
-earlier draw at commit f235556, which the current one repeats in part, and why
-the bench does not catch them:
+The top's sign-off runs (``top_signoff_5`` on the closed design and
+``top_vt_signoff_1`` on its Vt ECO, with the twelve runs of the bench) passed
+coverage at 99.1% of lines and 98.1% of branches, and caught 26 of 30 mutants
+over all modules and 17 of 20 in control logic. The survivors, and why the
+bench does not catch them:
 
 ============================================================= ===============================================
 survivor                                                      reason
