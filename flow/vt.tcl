@@ -12,12 +12,17 @@ report_corners vt_before
 set setup_before [worst_slack SS max]
 set hold_before [worst_slack FF min]
 
-# Keep setup at or above the floor, or where it was if it was lower, and
-# hold where it was
+# Keep setup at or above the floor, or where it was if it was lower, hold
+# where it was, and add no slew or capacitance violator. A slower RVT driver
+# can push a long net over the slew limit while setup still holds.
 set setup_floor [expr {min($setup_before, [setting vt_setup_floor])}]
 set hold_floor [expr {min($hold_before, 0.0)}]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
 proc timing_holds {} {
-  return [expr {[worst_slack SS max] >= $::setup_floor && [worst_slack FF min] >= $::hold_floor}]
+  return [expr {[worst_slack SS max] >= $::setup_floor && [worst_slack FF min] >= $::hold_floor &&
+    [sta::max_slew_violation_count] <= $::slew_before &&
+    [sta::max_capacitance_violation_count] <= $::cap_before}]
 }
 
 # List the LVT and SLVT logic cells that have an RVT twin and at least the
@@ -96,4 +101,8 @@ puts $channel [format "setup_before_ps %.1f" $setup_before]
 puts $channel [format "hold_before_ps %.1f" $hold_before]
 puts $channel [format "setup_after_ps %.1f" [worst_slack SS max]]
 puts $channel [format "hold_after_ps %.1f" [worst_slack FF min]]
+puts $channel "slew_violators_before $slew_before"
+puts $channel "slew_violators_after [sta::max_slew_violation_count]"
+puts $channel "cap_violators_before $cap_before"
+puts $channel "cap_violators_after [sta::max_capacitance_violation_count]"
 close $channel
