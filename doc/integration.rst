@@ -8,6 +8,10 @@ what you get from it. The ports and registers are in the interface document.
 Views
 -----
 
+The views are those of the Vt ECO of each level, which is the design that
+is signed off. Release 1.0 is not yet declared (see the README), so take the
+views from a build of the commit that the release names once it is.
+
 ``make handoff`` builds every view from the repository, the tile first. It
 then checks the pin order and reads the two SDC files back before it lists
 the files. Nothing under ``build/`` is committed.

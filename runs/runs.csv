@@ -24,3 +24,8 @@ tile_signoff_4,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,54d9967
 tile_vt_signoff_1,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,54d9967
 top_signoff_5,mlse,signoff,42.0,0.0,16.1,0,0,3587.3,27870,54d9967
 top_vt_signoff_1,mlse,signoff_vt,31.2,0.0,16.1,0,0,3587.3,27870,54d9967
+release_run_1,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,66292cc
+release_run_1,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,66292cc
+release_run_1,mlse,signoff,38.3,0.0,17.5,0,0,3596.9,28006,66292cc
+release_run_1,mlse,signoff_vt,34.5,0.0,17.5,0,0,3596.9,28006,66292cc
+release_run_1,mlse,signoff_vt,40.5,0.0,17.5,0,0,3596.9,28006,9d89a42

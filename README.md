@@ -12,12 +12,20 @@ over blocks of 65,536 errors) and a register-ring station; the tile,
 
 ![routed top](runs/top_route_3.png)
 
-Both levels give **SIGNOFF PASS** in a whole run of the sign-off command, as
-the closed design and as its Vt ECO, and the project's own checks pass on the
-same databases. Nothing is open in `signoff/pending`. The design counts as
-signed off once a `make signoff` from a clean checkout, with an empty build
-folder, repeats this; until that run is recorded here as release 1.0, it is
-not.
+Both levels give **SIGNOFF PASS** in whole runs of the sign-off command, as
+the closed design and as its Vt ECO, on the build of record, and the
+project's own checks pass on the same databases. Nothing is open in
+`signoff/pending`. The design is **not yet signed off** under the project's
+rule, which asks for one `make signoff` from a clean checkout with an empty
+build folder. That run, at commit 66292cc (runs/release_run_1.rst), rebuilt
+the tile bit for bit and passed three of the four designs, but the top's Vt
+ECO missed the slew limit at one pin by 26 ps, because the tree stage does not
+repeat exactly and the Vt stage did not guard slew. The Vt stage now does
+(commit 9d89a42), and the same folder, brought up to that commit by `make`,
+then redid only the top's Vt stage and passed its sign-off under the release
+bars (SIGNOFF PASS, setup +40.5 ps, hold +17.5 ps, SLVT 6.2%) and every own
+check. Release 1.0 waits for one uninterrupted clean run at the current
+commit.
 
 The RTL is frozen at commit f235556, with the outline: die 412.128 × 206.064 um
 (84,925 um²), core 411.264 × 203.904 um (83,858 um²), tiles 40.176 × 144.450 um.
@@ -92,7 +100,11 @@ scan, clock tree, routing, repair ECO and GDS, the Vt ECO with its own
 sign-off against the frozen closed design, and the hand-off views
 (`make handoff`). Both levels pass sign-off in both designs.
 
-Open: nothing in `signoff/pending`. Known limits of the verification (a
+Open: nothing in `signoff/pending`. Still to do: release 1.0 from one
+uninterrupted `make -j 2 signoff` at a clean checkout, and a tree stage that
+repeats exactly (its detailed placement mirrors a few cells differently from
+run to run at eight threads, so a rebuilt top differs slightly from the build
+of record). Known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
 the 16-bit status counters never wrap in a short run, gate-level simulation
 has no delays) are listed in doc/verification.rst. The top's cell count is
