@@ -79,11 +79,13 @@ build/$(1)/stamps/place: build/$(1)/stitched.odb constraints/$(1).func.sdc flow/
 build/$(1)/place.odb: build/$(1)/stamps/place
 	$$(call run,$(1),place,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/place.tcl)
 
-build/$(1)/stamps/tree: build/$(1)/place.odb constraints/$(1).func.sdc flow/tree.tcl $$(wildcard flow/$(1).tree.tcl) \
+build/$(1)/stamps/tree: build/$(1)/place.odb constraints/$(1).func.sdc flow/tree.tcl flow/tree_mirror.tcl \
+  $$(wildcard flow/$(1).tree.tcl) \
   $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 build/$(1)/tree.odb: build/$(1)/stamps/tree
-	$$(call run,$(1),tree,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/tree.tcl)
+	$$(call run,$(1),tree,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/tree.tcl && \
+	  $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/tree_mirror.tcl)
 
 build/$(1)/stamps/global_route: build/$(1)/tree.odb constraints/$(1).func.sdc flow/global_route.tcl \
   $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps

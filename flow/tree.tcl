@@ -44,17 +44,9 @@ repair_design
 repair_timing -setup -setup_margin [setting setup_margin] -repair_tns 100
 repair_timing -hold -hold_margin [setting hold_margin] -setup_margin [setting setup_margin]
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_stage tree
 
-# Report both corners and the tree after repair
-estimate_parasitics -placement
-report_tree tree
-report_corners tree
-
-source [file join $flow_dir report_cells.tcl]
-write_cell_report $build_dir/reports/tree_cells.rpt
-write_summary $build_dir/tree_summary.txt
-add_figures $build_dir/tree_summary.txt [dict create hold_ps [worst_slack FF min]]
+# Mirroring follows in a session of its own (flow/tree_mirror.tcl): run here,
+# after the threaded repairs, it broke ties between equal cells in an order
+# that changed from run to run (11,004 to 11,009 cells mirrored on the same
+# top database), while after reading the database it repeats exactly.
+write_stage tree_placed
