@@ -154,10 +154,21 @@ if {[dict size $nets]} {
     if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error $message
     }
-    set pin_name [string map {\\ {}} $pin_name]
+    # The router prints the name as the database holds it, brackets escaped
     set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $inst_name for the pin that the router names"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net on $pin_name"
+    }
+    set net [$iterm getNet]
     puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
     set wire [$net getWire]
     if {$wire ne "NULL"} {
