@@ -141,52 +141,44 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 global_connect
 
 # Route the touched nets. A new neighbour can still leave a pin of another
-# net without an access point for its old wires (DRT-1231), and the wires
-# that the router keeps can leave the new ones no legal path: on the top at
-# commit 6d6a769 the router stopped with DRT-1231 in its second iteration,
-# and routing that pin's net again stalled at 304 markers through all 64
-# iterations. In either case destroy the wires of every signal net and route
-# them all again on their guides, which gives the router the whole layout.
-proc route_nets {} {
+# net without an access point for its old wires (DRT-1231): destroy that
+# net's wires too and route again.
+proc route_touched {} {
   tee -variable ::route_log [list detailed_route -output_drc $::build_dir/reports/eco_drc.rpt \
     -droute_end_iter [setting route_iterations] -verbose 1]
 }
-proc count_markers {} {
-  set channel [open $::build_dir/reports/eco_drc.rpt]
-  set count [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  return $count
-}
 set markers 0
-set full_reroute 0
 if {[dict size $nets]} {
-  if {[catch route_nets message]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  set attempt 1
+  while {[catch route_touched message]} {
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error $message
     }
-    puts "ECO: the router stopped at $pin_name"
-    set full_reroute 1
-  } else {
-    set markers [count_markers]
-    if {$markers} {
-      puts "ECO: $markers markers after routing the touched nets"
-      set full_reroute 1
+    # The router prints the name as the database holds it, brackets escaped
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
-  }
-  if {$full_reroute} {
-    puts "ECO: routing every signal net again"
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $inst_name for the pin that the router names"
     }
-    route_nets
-    set markers [count_markers]
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net on $pin_name"
+    }
+    set net [$iterm getNet]
+    puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr attempt
   }
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
 }
 puts "ECO router markers: $markers"
 write_stage eco
@@ -204,7 +196,6 @@ puts $channel "changed [llength $changed]"
 puts $channel "removed $removed"
 puts $channel "rerouted [dict size $nets]"
 puts $channel "drc $markers"
-puts $channel "full_reroute $full_reroute"
 puts $channel [format "setup_before_ps %.1f" [dict get $before setup_ps]]
 puts $channel [format "hold_before_ps %.1f" [dict get $before hold_ps]]
 puts $channel [format "setup_after_ps %.1f" [worst_slack SS max]]
