@@ -29,3 +29,7 @@ release_run_1,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,66292cc
 release_run_1,mlse,signoff,38.3,0.0,17.5,0,0,3596.9,28006,66292cc
 release_run_1,mlse,signoff_vt,34.5,0.0,17.5,0,0,3596.9,28006,66292cc
 release_run_1,mlse,signoff_vt,40.5,0.0,17.5,0,0,3596.9,28006,9d89a42
+rebuild_2,mlse,eco,45.9,0.0,14.9,-,304,-,-,6d6a769
+rebuild_2,mlse,eco,46.8,0.0,17.1,-,304,-,-,40cf36f
+tile_signoff_5,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,40cf36f
+tile_vt_signoff_2,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,40cf36f

@@ -1,0 +1,106 @@
+Repeatable tree stage, a robust ECO route, and the build of record remade
+=========================================================================
+
+Why
+---
+
+The clean rebuild of runs/release_run_1.rst showed that the top's tree stage
+did not repeat exactly at eight threads. A stage-by-stage signature of the
+database (every instance's master, location and orientation, and the pin
+count of every net) over three runs of the top's tree stage on the same
+placed database at three threads found every step equal up to and including
+the last detailed placement, and only ``optimize_mirroring`` different: it
+mirrored 11,004, 11,005 and 11,007 cells. Run alone on a database written
+just before it and read back, it mirrored 11,006 cells in four runs out of
+four, at one and at three threads, with one result. The step breaks ties in an
+order that depends on where the earlier, threaded steps left their objects in
+memory, not on the database's content.
+
+Commit 80c01a8 therefore ends ``flow/tree.tcl`` with ``tree_placed.odb`` and
+mirrors in a session of its own (``flow/tree_mirror.tcl``), straight after
+reading that database. Two runs of the new stage at three threads wrote
+byte-identical ``tree.odb`` files, for the top and for the tile.
+
+Clean rebuild at 80c01a8
+------------------------
+
+``make tile top NUM_CORES=8`` from a clean clone of 80c01a8 with an empty
+build folder, and at the same time ``make tile top NUM_CORES=8`` in the build
+of record (on seven cores), gave:
+
+- the tile: every database from ``tree.odb`` to ``final.odb``, the netlist,
+  the closed design and the SS and FF Liberty views identical byte for byte
+  between the two folders; the GDS and SPEF files differ only in their
+  time stamps;
+- the top: ``place.odb``, ``tree_placed.odb``, ``tree.odb``,
+  ``global_route.odb`` and ``route.odb`` identical byte for byte.
+
+The top's ECO then stopped in both folders in the same way. Its detailed route
+of the 4,788 touched nets reached 304 markers in its second iteration and
+stopped with DRT-1231 (``u_feeder.u_seeds.entry[11][7]_reg/SI`` without an
+access point). The stage's handler for DRT-1231 took the escapes out of the
+name that the router printed, found no instance and failed (``invalid
+command name "NULL"``); fixed in 6d6a769. With the handler fixed, routing that
+net again stalled at 304 markers (shorts, spacing and end-of-line keep-out,
+spread over the feeder strip) through all 64 iterations, and the stage failed
+on its marker count, as it should. The wires that the router keeps left the
+new ones no legal path.
+
+Commit 40cf36f tried the remedy that the kept wires suggest: when the route
+of the touched nets stops with DRT-1231 or leaves any marker, destroy the
+wires of every signal net and route them all again on their guides. In the
+build of record the full reroute ran all 64 iterations (25 minutes at eight
+threads) and ended at the same 304 markers, of the same kinds:
+
+====================== =====
+marker                 count
+====================== =====
+metal spacing          115
+end-of-line keep-out   100
+short                  37
+cut spacing table      22
+end-of-line spacing    16
+recheck                14
+====================== =====
+
+All lie in the feeder strip, below y = 57 um, spread along it; 140 of the 189
+with a layer named are on M2, and 114 of the 304 involve VDD or VSS, several
+of them signal wires on M3 and M4 at the pads of the M2-to-M5 via stacks under
+the M5 straps. Since a router with the whole layout free leaves the same
+markers, they come from where the ECO placed its 334 new, resized or moved
+cells among the locked ones, not from the wires that an incremental route
+keeps. Commit b61ffb4 reverts 40cf36f. The ECO's own timing before it stopped
+was setup +46.8 ps at SS and hold +17.1 ps at FF, so the repair itself worked.
+
+The ECO's database is not kept when the stage fails, so the cells at the
+markers were not identified. That, and a placement of ECO cells that leaves
+pin access near the via stacks, is the next work on the top.
+
+Tile sign-off at 40cf36f
+------------------------
+
+The tile's databases did not change from 80c01a8 on (its ECO route is
+clean), and both of its designs passed whole runs in the build of record,
+side by side with three threads each::
+
+   signoff run signoff/mlse_tile.toml -j 3               (tile_signoff_5)
+   signoff run signoff/mlse_tile_vt.toml --release -j 3  (tile_vt_signoff_2)
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mlse_tile_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Their figures equal those of tile_signoff_4 and tile_vt_signoff_1 to every
+digit that the reports print: setup +49.5 and +25.0 ps at SS, hold +12.7 ps
+at FF, power 10.97 and 10.70 mW, TT leakage 0.0515 and 0.0284 mW, 3,696 cells
+resized, 25,044 cells placed and 110,298 um of wire, coverage 100%/100%,
+mutants 27/30 and 14/20. The project's own checks were not run on these
+databases.
+
+State of the top
+----------------
+
+At b61ffb4 the top's flow stops at its ECO, so the top has no closed design
+at the current commit. Its last whole sign-off runs, top_signoff_5 and
+top_vt_signoff_1 (both SIGNOFF PASS), are of databases made at commit 54d9967
+by the earlier tree stage, whose mirroring no run can repeat. signoff/pending
+lists the top's routing for both of its designs.

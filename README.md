@@ -12,20 +12,20 @@ over blocks of 65,536 errors) and a register-ring station; the tile,
 
 ![routed top](runs/top_route_3.png)
 
-Both levels give **SIGNOFF PASS** in whole runs of the sign-off command, as
-the closed design and as its Vt ECO, on the build of record, and the
-project's own checks pass on the same databases. Nothing is open in
-`signoff/pending`. The design is **not yet signed off** under the project's
-rule, which asks for one `make signoff` from a clean checkout with an empty
-build folder. That run, at commit 66292cc (runs/release_run_1.rst), rebuilt
-the tile bit for bit and passed three of the four designs, but the top's Vt
-ECO missed the slew limit at one pin by 26 ps, because the tree stage does not
-repeat exactly and the Vt stage did not guard slew. The Vt stage now does
-(commit 9d89a42), and the same folder, brought up to that commit by `make`,
-then redid only the top's Vt stage and passed its sign-off under the release
-bars (SIGNOFF PASS, setup +40.5 ps, hold +17.5 ps, SLVT 6.2%) and every own
-check. Release 1.0 waits for one uninterrupted clean run at the current
-commit.
+**Status at commit b61ffb4: the design is not signed off, and the top does
+not close at the current commit.** The tree stage now repeats exactly (commit
+80c01a8): a rebuild from a clean clone and a rebuild of the build of record
+gave byte-identical tile databases from the tree to the final netlist and
+views, and byte-identical top databases through detailed routing. On that
+repeatable top, the ECO's route leaves 304 router markers in the feeder strip
+(a full reroute leaves the same 304), so the top's flow stops at its ECO
+(runs/rebuild_2.rst). The tile passes both of its whole sign-off runs at the
+current flow (tile_signoff_5 and tile_vt_signoff_2, SIGNOFF PASS, figures equal
+to the earlier runs). The top's figures below come from its last whole runs,
+top_signoff_5 and top_vt_signoff_1 (both SIGNOFF PASS, commit 54d9967), on
+databases made by the earlier tree stage, whose cell mirroring no run could
+repeat; `signoff/pending` lists the top's routing for both of its designs.
+Release 1.0 is not declared.
 
 The RTL is frozen at commit f235556, with the outline: die 412.128 × 206.064 um
 (84,925 um²), core 411.264 × 203.904 um (83,858 um²), tiles 40.176 × 144.450 um.
@@ -35,15 +35,18 @@ synthesized netlist is byte-identical.
 
 ## Targets and results
 
-The layouts come from the tile of run `tile_route_3` (commit 4ec63e9) and the
-top of run `top_route_3` (commit 4d76578), each finished twice: as the closed
-design after the repair ECO, and after the Vt ECO. The sign-off figures come
-from the runs `tile_signoff_4`, `tile_vt_signoff_1`, `top_signoff_5` and
-`top_vt_signoff_1`, all at commit 54d9967 (runs/tile_signoff_4.rst,
-runs/top_signoff_5.rst). The own checks ran on the same databases at commit
-66292cc. runs/runs.csv and the records beside it give every run. SRAM timing
-and power rest on the kit's typical-only views, so those paths and the drop
-are estimates.
+The top's layout and figures come from the top of run `top_route_3`
+(commit 4d76578), finished as the closed design after the repair ECO and
+after the Vt ECO, and signed off in the runs `top_signoff_5` and
+`top_vt_signoff_1` at commit 54d9967 (runs/top_signoff_5.rst); the current
+flow does not reproduce it (see above). The tile's figures come from
+`tile_signoff_4` and `tile_vt_signoff_1` (commit 54d9967) and were repeated to
+every printed digit by `tile_signoff_5` and `tile_vt_signoff_2` at commit
+40cf36f, whose tile databases the current commit rebuilds byte for byte
+(runs/rebuild_2.rst). The own checks ran on the databases of 54d9967 at
+commit 66292cc, and not on the rebuilt tile. runs/runs.csv and the records
+beside it give every run. SRAM timing and power rest on the kit's
+typical-only views, so those paths and the drop are estimates.
 
 | target | specification | measured, released design | run |
 |---|---|---|---|
@@ -95,16 +98,17 @@ check on the same databases. The top's TT leakage includes the SRAMs'
 Closed: the specification, interface and design review (DR-1 to DR-14, each
 with its test or run), the reference model, the RTL of both levels at full
 size, the top's self-checking bench (12 runs) and the tile's own bench (7
-runs), the constraints of both modes at both levels, both levels through
-scan, clock tree, routing, repair ECO and GDS, the Vt ECO with its own
-sign-off against the frozen closed design, and the hand-off views
-(`make handoff`). Both levels pass sign-off in both designs.
+runs), the constraints of both modes at both levels, a flow whose stages
+repeat byte for byte at a fixed thread count, the tile through scan, clock
+tree, routing, repair ECO, Vt ECO and GDS with both designs at SIGNOFF PASS at
+the current flow, the Vt ECO with its own sign-off against the frozen closed
+design, and the hand-off views (`make handoff`, which needs the top's final
+database). The top reached SIGNOFF PASS in both designs at commit 54d9967.
 
-Open: nothing in `signoff/pending`. Still to do: release 1.0 from one
-uninterrupted `make -j 2 signoff` at a clean checkout, and a tree stage that
-repeats exactly (its detailed placement mirrors a few cells differently from
-run to run at eight threads, so a rebuilt top differs slightly from the build
-of record). Known limits of the verification (a
+Open: the top's routing after its ECO at the current commit (304 markers in
+the feeder strip, listed in `signoff/pending` for `mlse` and `mlse_vt`); then
+release 1.0 from one uninterrupted `make tile top` and `make -j 2 signoff` at a
+clean checkout, and `make checks` on the rebuilt databases. Known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
 the 16-bit status counters never wrap in a short run, gate-level simulation
 has no delays) are listed in doc/verification.rst. The top's cell count is
