@@ -66,15 +66,18 @@ recheck                14
 All lie in the feeder strip, below y = 57 um, spread along it; 140 of the 189
 with a layer named are on M2, and 114 of the 304 involve VDD or VSS, several
 of them signal wires on M3 and M4 at the pads of the M2-to-M5 via stacks under
-the M5 straps. Since a router with the whole layout free leaves the same
-markers, they come from where the ECO placed its 334 new, resized or moved
-cells among the locked ones, not from the wires that an incremental route
-keeps. Commit b61ffb4 reverts 40cf36f. The ECO's own timing before it stopped
-was setup +46.8 ps at SS and hold +17.1 ps at FF, so the repair itself worked.
+the M5 straps. A router with the whole layout free left the same markers, so
+the wires that an incremental route keeps are not the cause, and commit
+b61ffb4 reverts 40cf36f. The ECO's own timing before it stopped was setup
++46.8 ps at SS and hold +17.1 ps at FF, so the repair itself worked.
 
-The ECO's database is not kept when the stage fails, so the cells at the
-markers were not identified. That, and a placement of ECO cells that leaves
-pin access near the via stacks, is the next work on the top.
+The stage does not keep its database when it fails, so a diagnostic copy of
+the ECO (the same script with three router iterations, run outside make) wrote
+it: 319 markers, of which only 29 lie within 0.3 um of one of the ECO's 300
+new and 34 resized cells. The markers are therefore mostly away from the cells
+that the ECO changed as well. The cause is not yet identified; the guides of
+the incremental global route, which the full reroute used too, are the next
+suspect. That is the next work on the top.
 
 Tile sign-off at 40cf36f
 ------------------------
