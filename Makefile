@@ -99,13 +99,15 @@ build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run,$(1),route,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/route.tcl)
 
 # ECO on the routed level: slew and hold repair on the extracted wires, and
-# the touched nets routed again
+# the touched nets routed again in sessions of their own (flow/eco_route.sh)
 build/$(1)/stamps/eco: build/$(1)/route.odb constraints/$(1).func.sdc flow/eco.tcl flow/extract.tcl \
+  flow/eco_route.tcl flow/eco_route.sh \
   $(CORNER_COMMON) $(STAGE_COMMON) flow/$(1).cfg $$(BLOCK_VIEWS_$(1)) FORCE | build/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 build/$(1)/eco.odb: build/$(1)/stamps/eco
 	$$(call run,$(1),eco,$$($(1)_ENV) EXTRACT_STAGE=route $$(OPENROAD) -no_init -exit flow/extract.tcl && \
-	  $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl)
+	  $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl && \
+	  $$($(1)_ENV) flow/eco_route.sh $$(OPENROAD))
 
 # Vt recovery: logic cells with setup slack to spare go back to RVT
 build/$(1)/stamps/vt: build/$(1)/eco.odb constraints/$(1).func.sdc flow/vt.tcl \

@@ -1,5 +1,7 @@
-# ECO on the routed level: repair slew, capacitance and hold on the extracted
-# wires, then route again only the nets whose pins changed or moved
+# ECO on the routed level, first part: repair slew, capacitance and hold on
+# the extracted wires, place the new and resized cells, and give the nets whose
+# pins changed or moved new guides. flow/eco_route.tcl routes them in a session
+# of its own.
 
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -139,68 +141,13 @@ puts [format "ECO: %d instances new, resized or moved, %d removed, %d nets to ro
   [llength $changed] $removed [dict size $nets] $neighbours]
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
+write_stage eco_placed
 
-# Route the touched nets. A new neighbour can still leave a pin of another
-# net without an access point for its old wires (DRT-1231): destroy that
-# net's wires too and route again.
-proc route_touched {} {
-  tee -variable ::route_log [list detailed_route -output_drc $::build_dir/reports/eco_drc.rpt \
-    -droute_end_iter [setting route_iterations] -verbose 1]
-}
-set markers 0
-if {[dict size $nets]} {
-  set attempt 1
-  while {[catch route_touched message]} {
-    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $message
-    }
-    # The router prints the name as the database holds it, brackets escaped
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO: no instance $inst_name for the pin that the router names"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO: no net on $pin_name"
-    }
-    set net [$iterm getNet]
-    puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr attempt
-  }
-  set channel [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-}
-puts "ECO router markers: $markers"
-write_stage eco
-
-# Time the result on freshly extracted wires, now that the database is saved
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-report_corners eco_after
-set channel [open $build_dir/eco_summary.txt w]
+# What the repair changed and the slack before it, for the stage's summary
+set channel [open $build_dir/eco_placed.txt w]
 puts $channel "changed [llength $changed]"
 puts $channel "removed $removed"
 puts $channel "rerouted [dict size $nets]"
-puts $channel "drc $markers"
 puts $channel [format "setup_before_ps %.1f" [dict get $before setup_ps]]
 puts $channel [format "hold_before_ps %.1f" [dict get $before hold_ps]]
-puts $channel [format "setup_after_ps %.1f" [worst_slack SS max]]
-puts $channel [format "hold_after_ps %.1f" [worst_slack FF min]]
 close $channel
-if {$markers} {
-  error "the ECO route leaves $markers markers; see $reports/eco_drc.rpt"
-}
