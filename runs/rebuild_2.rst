@@ -43,8 +43,8 @@ name that the router printed, found no instance and failed (``invalid
 command name "NULL"``); fixed in 6d6a769. With the handler fixed, routing that
 net again stalled at 304 markers (shorts, spacing and end-of-line keep-out,
 spread over the feeder strip) through all 64 iterations, and the stage failed
-on its marker count, as it should. The wires that the router keeps left the
-new ones no legal path.
+on its marker count, as it should. That second route ran in the session whose
+router had just stopped; see "Cause of the stalled route" below.
 
 Commit 40cf36f tried the remedy that the kept wires suggest: when the route
 of the touched nets stops with DRT-1231 or leaves any marker, destroy the
@@ -66,18 +66,51 @@ recheck                14
 All lie in the feeder strip, below y = 57 um, spread along it; 140 of the 189
 with a layer named are on M2, and 114 of the 304 involve VDD or VSS, several
 of them signal wires on M3 and M4 at the pads of the M2-to-M5 via stacks under
-the M5 straps. A router with the whole layout free left the same markers, so
-the wires that an incremental route keeps are not the cause, and commit
-b61ffb4 reverts 40cf36f. The ECO's own timing before it stopped was setup
+the M5 straps. A router with the whole layout free left the same markers, and
+commit b61ffb4 reverts 40cf36f. This full reroute, too, ran in the session
+whose first route had stopped, so it does not show what the kept wires do. The ECO's own timing before it stopped was setup
 +46.8 ps at SS and hold +17.1 ps at FF, so the repair itself worked.
 
 The stage does not keep its database when it fails, so a diagnostic copy of
 the ECO (the same script with three router iterations, run outside make) wrote
 it: 319 markers, of which only 29 lie within 0.3 um of one of the ECO's 300
 new and 34 resized cells. The markers are therefore mostly away from the cells
-that the ECO changed as well. The cause is not yet identified; the guides of
-the incremental global route, which the full reroute used too, are the next
-suspect. That is the next work on the top.
+that the ECO changed as well. This copy also routed a second time in the
+stopped router's session (7,082, 832, 672 and 319 markers after iterations 0
+to 3, against 6,772 and 522 after iterations 0 and 1 of the first route).
+
+Cause of the stalled route
+--------------------------
+
+Every stalled route above was the second ``detailed_route`` of one session,
+started after the first had stopped with DRT-1231. Commit 2bcd94c splits the
+stage: ``flow/eco.tcl`` repairs, places, destroys the touched nets' wires,
+runs the incremental global route and writes ``eco_placed.odb``;
+``flow/eco_route.sh`` then runs ``flow/eco_route.tcl`` in a new session on
+it. When the router stops with DRT-1231, the script destroys the named net's
+wires, writes ``eco_retry.odb`` and exits with code 2, and the next attempt
+starts a new session on that database (at most five attempts).
+
+On a copy of the top's build of record (``route.odb`` of the rebuild above,
+eight threads, run outside make with the stage's scripts):
+
+- ``flow/eco.tcl``: the same 334 changed cells and 4,788 touched nets as
+  before;
+- attempt 1: 6,772 and 522 markers after iterations 0 and 1, then DRT-1231
+  at ``u_feeder.u_seeds.entry[11][7]_reg/SI`` (net ``net6324``) in
+  iteration 2, as in every run before;
+- attempt 2, a new session on ``eco_retry.odb``: 6,778, 528, 368, 15, 3 and
+  0 markers after iterations 0 to 5, 21 min 32 s of routing;
+- timing on the wires extracted after it: setup +45.8 ps at SS, hold
+  +14.7 ps at FF (before the ECO +42.9 and +5.8 ps).
+
+Side by side on seven threads, a copy that destroyed every signal wire of
+``eco_placed.odb`` and ran a full ``global_route`` and ``detailed_route`` in a
+new session also routed clean: 7,556, 854, 519, 13 and 0 markers after
+iterations 0 to 4. The kept wires and the incremental guides were therefore
+not the cause: a detailed route started in a session whose router had stopped
+with an error does not converge. The full-reroute copy is not used by the
+flow.
 
 Tile sign-off at 40cf36f
 ------------------------
