@@ -154,10 +154,11 @@ demonstrations).
      - Each tile instance is taken at the routed tile's power under the
        sustained workload, from the tile's own sign-off run, in the top's
        power and IR analysis.
-     - the top's sign-off ``power`` and ``ir`` checks (run ``top_vt_signoff_1``:
-       135.8 mW of macro power, 8 × 10.70 mW of it in the tiles at the tile
-       bench's sustained workload, drop 1.79%), and the ``ir_share`` check of
-       both levels' drops (1.98% of 3% on VSS)
+     - the top's sign-off ``power`` and ``ir`` checks (run ``mlse_vt`` of
+       ``release_run_2``, as in ``top_vt_signoff_1`` before it: 135.8 mW of
+       macro power, 8 × 10.70 mW of it in the tiles at the tile bench's
+       sustained workload, drop 1.79%), and the ``ir_share`` check of both
+       levels' drops (1.98% of 3% on VSS, ``release_run_2``)
    * - DR-14
      - With one set of holding registers, a commit deferred behind a
        handshake sends the registers as they are when it is sent, so a write

@@ -38,7 +38,8 @@ The SRAM cells in the GDS are empty, because the kit has no layout for its
 SRAMs. Each timing view is written in a session with one corner loaded, from
 constraints without a driving cell on the clock port, so that the fast view
 carries the fast clock-to-output. The first entry of the ``det_valid``
-clock-to-output table is 836 ps in the SS view and 422 ps in the FF view.
+clock-to-output table is 840 ps in the SS view and 425 ps in the FF view
+(``make handoff`` in the folder of ``release_run_2``).
 
 The pin table has one line per signal pin: name, edge, order along the edge
 (from 0, west to east on the south edge and south to north on the west
@@ -127,14 +128,15 @@ Hand-off checks
 ``make check-handoff-sdc`` times the final top at SS under each hand-off SDC
 file, in a session without the sign-off helper, and under the flow's own
 file. It fails when the worst slack of all paths, of the paths from the
-inputs or of the paths to the outputs differs by more than 1 ps. The last run
-gave these worst slacks, and the port paths agreed within 0.001 ps:
+inputs or of the paths to the outputs differs by more than 1 ps. In
+``release_run_2`` (``make checks`` and again ``make handoff``) it gave these
+worst slacks at SS, and the port paths agreed within 0.001 ps:
 
 ====== ============ ============ ============ ============
 mode   setup, flow  setup, SDC   hold, flow   hold, SDC
 ====== ============ ============ ============ ============
-func   31.162 ps    31.162 ps    41.592 ps    41.592 ps
-shift  875.479 ps   875.479 ps   54.136 ps    54.136 ps
+func   44.923 ps    44.923 ps    34.095 ps    34.095 ps
+shift  875.695 ps   875.695 ps   54.618 ps    54.618 ps
 ====== ============ ============ ============ ============
 
 ``make check-gate-assembled`` runs the top-level testbench on the top's final
@@ -145,7 +147,8 @@ the scan check's own models, and the SRAMs with the models in ``models/``.
 ``scan_en`` is held low by the testbench. A run passes only when the
 testbench prints BENCH PASS at its end. All 12 runs were run with
 ``+period_ns=1.111`` and passed, in 1 to 8 seconds each (``workload`` 8 s).
-The whole check takes 3 to 6 minutes, most of it in the Verilator build.
+The whole check takes 3 to 6 minutes, most of it in the Verilator build; in
+``release_run_2`` it took 297 s, with all 12 runs passing.
 
 The simulation has no delays, so it checks the function of the netlists and
 not their timing. The tile's SPEF is not read by any hand-off check, the

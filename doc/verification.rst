@@ -138,10 +138,11 @@ Mutants and coverage
 --------------------
 
 The top's sign-off runs (``top_signoff_5`` on the closed design and
-``top_vt_signoff_1`` on its Vt ECO, with the twelve runs of the bench) passed
+``top_vt_signoff_1`` on its Vt ECO, and again the runs ``mlse`` and ``mlse_vt``
+of ``release_run_2``, each with the twelve runs of the bench) passed
 coverage at 99.1% of lines and 98.1% of branches, and caught 26 of 30 mutants
-over all modules and 17 of 20 in control logic. The survivors, and why the
-bench does not catch them:
+over all modules and 17 of 20 in control logic, with the same seven
+survivors in each. The survivors, and why the bench does not catch them:
 
 ============================================================= ===============================================
 survivor                                                      reason

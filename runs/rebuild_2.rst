@@ -140,3 +140,6 @@ at the current commit. Its last whole sign-off runs, top_signoff_5 and
 top_vt_signoff_1 (both SIGNOFF PASS), are of databases made at commit 54d9967
 by the earlier tree stage, whose mirroring no run can repeat. signoff/pending
 lists the top's routing for both of its designs.
+
+From commit 2bcd94c the top's ECO routes in sessions of its own, and the top
+closes again: runs/release_run_2.rst.

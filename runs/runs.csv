@@ -33,3 +33,7 @@ rebuild_2,mlse,eco,45.9,0.0,14.9,-,304,-,-,6d6a769
 rebuild_2,mlse,eco,46.8,0.0,17.1,-,304,-,-,40cf36f
 tile_signoff_5,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,40cf36f
 tile_vt_signoff_2,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,40cf36f
+release_run_2,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,2bcd94c
+release_run_2,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,2bcd94c
+release_run_2,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,2bcd94c
+release_run_2,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,2bcd94c

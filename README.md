@@ -10,22 +10,20 @@ feeder, eight SRAMs, the output reorder, the coefficient unit (Levinson solve
 over blocks of 65,536 errors) and a register-ring station; the tile,
 `mlse_tile`, is hardened once and placed eight times.
 
-![routed top](runs/top_route_3.png)
+![routed top](runs/release_run_2_top.png)
 
-**Status at commit b61ffb4: the design is not signed off, and the top does
-not close at the current commit.** The tree stage now repeats exactly (commit
-80c01a8): a rebuild from a clean clone and a rebuild of the build of record
-gave byte-identical tile databases from the tree to the final netlist and
-views, and byte-identical top databases through detailed routing. On that
-repeatable top, the ECO's route leaves 304 router markers in the feeder strip
-(a full reroute leaves the same 304), so the top's flow stops at its ECO
-(runs/rebuild_2.rst). The tile passes both of its whole sign-off runs at the
-current flow (tile_signoff_5 and tile_vt_signoff_2, SIGNOFF PASS, figures equal
-to the earlier runs). The top's figures below come from its last whole runs,
-top_signoff_5 and top_vt_signoff_1 (both SIGNOFF PASS, commit 54d9967), on
-databases made by the earlier tree stage, whose cell mirroring no run could
-repeat; `signoff/pending` lists the top's routing for both of its designs.
-Release 1.0 is not declared.
+**Status at commit e86bce5: both levels are signed off, and release 1.0 is
+not yet declared.** All four designs (the tile and the top, each closed and
+after the Vt ECO) gave SIGNOFF PASS, and `make checks` passed, on databases
+built from a clean checkout of commit 2bcd94c with an empty build folder
+(runs/release_run_2.rst). The flow inputs of 2bcd94c and e86bce5 are the same;
+e86bce5 only empties the pending list, whose two stale rows on the top's
+routing had failed the first sign-off of that build. The sign-off was then run
+again in the same folder, and no stage was rebuilt. That is not one
+uninterrupted `make signoff` at one commit, which release 1.0 needs, so the
+release waits for such a run (about 3 h). The flow repeats byte for byte at a
+fixed thread count: the build of record gave the same top databases, from
+routing to the final netlist, as the clean build.
 
 The RTL is frozen at commit f235556, with the outline: die 412.128 × 206.064 um
 (84,925 um²), core 411.264 × 203.904 um (83,858 um²), tiles 40.176 × 144.450 um.
@@ -35,42 +33,38 @@ synthesized netlist is byte-identical.
 
 ## Targets and results
 
-The top's layout and figures come from the top of run `top_route_3`
-(commit 4d76578), finished as the closed design after the repair ECO and
-after the Vt ECO, and signed off in the runs `top_signoff_5` and
-`top_vt_signoff_1` at commit 54d9967 (runs/top_signoff_5.rst); the current
-flow does not reproduce it (see above). The tile's figures come from
-`tile_signoff_4` and `tile_vt_signoff_1` (commit 54d9967) and were repeated to
-every printed digit by `tile_signoff_5` and `tile_vt_signoff_2` at commit
-40cf36f, whose tile databases the current commit rebuilds byte for byte
-(runs/rebuild_2.rst). The own checks ran on the databases of 54d9967 at
-commit 66292cc, and not on the rebuilt tile. runs/runs.csv and the records
-beside it give every run. SRAM timing and power rest on the kit's
+Every figure below comes from run `release_run_2` (runs/release_run_2.rst):
+the clean build of commit 2bcd94c, signed off at commit e86bce5 in the runs
+named there, and the project's own checks (`make checks`) on the same
+databases. Its tile databases are byte for byte those of the build of
+record that `tile_signoff_5` and `tile_vt_signoff_2` judged, and its tile
+figures equal theirs. runs/runs.csv and the
+records beside it give every run. SRAM timing and power rest on the kit's
 typical-only views, so those paths and the drop are estimates.
 
 | target | specification | measured, released design | run |
 |---|---|---|---|
-| core clock, tile | 900 MHz at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | tile_vt_signoff_1 |
-| core clock, top | 900 MHz at SS with OCV | setup +31.2 ps at SS, hold +16.1 ps at FF, both modes | top_vt_signoff_1 |
-| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | own check |
-| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 | top_vt_signoff_1 |
-| bit-exact against the model | every output beat | top: 12 bench runs pass on RTL, on the synthesized and final netlists, and on the assembled final netlists of both levels; tile: 7 runs of its own bench on RTL and both netlists | top_vt_signoff_1, tile_vt_signoff_1, own check |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | top_vt_signoff_1, tile_vt_signoff_1 |
-| mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | top_vt_signoff_1 |
-| mutants, tile draw | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20; the gate-enable survivors are all caught by the gate-rule assertions in an own check | tile_vt_signoff_1, own check |
-| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed with scan, tree and buffers | tile_vt_signoff_1 |
-| top cells | about 15,000 | 23,195 synthesized, 27,870 placed | top_vt_signoff_1 |
-| SLVT share | at most 32% at each level | tile 11.3%, top 3.8% | own check |
-| RVT share | at least 30% at each level | tile 86.6%, top 94.9% | own check |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile) and +16.1 ps (top), at FF | ECO goals |
-| tile utilization | 59% routed | 59.5% | tile_vt_signoff_1 |
-| channels between tiles | at most 10 um | 9.984 um | top_route_3 |
-| outline | 84,925 um² top, 5,804 um² tile | 84,925 and 5,803 um² | goals |
-| static IR drop | 3% per rail: top 2%, tile 1% | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | top_vt_signoff_1, tile_vt_signoff_1 |
-| power at the workload | reported | top 147.1 mW, of it 8 × 10.70 mW in the tiles | top_vt_signoff_1, tile_vt_signoff_1 |
-| DRC, LVS | clean | clean at both levels (LVS as the command's trace of metal and vias to the cells' pins, since the kit has no LVS deck) | all four runs |
-| slew, capacitance, fanout | Liberty's limits | no violator at either level | all four runs |
-| scan | full, every chain shifts | 6 chains of the top with the tiles' in series, 4 of the tile, each flushed | own check |
+| core clock, tile | 900 MHz at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_2: mlse_tile_vt |
+| core clock, top | 900 MHz at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes | release_run_2: mlse_vt |
+| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_2: own check |
+| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 | release_run_2: mlse_vt |
+| bit-exact against the model | every output beat | top: 12 bench runs pass on RTL, on the synthesized and final netlists, and 12 of 12 runs pass on the assembled final netlists of both levels; tile: 7 runs of its own bench on RTL and both netlists | release_run_2: mlse_vt, mlse_tile_vt, own check |
+| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | release_run_2: mlse_vt, mlse_tile_vt |
+| mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | release_run_2: mlse_vt |
+| mutants, tile draw | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20; the gate-enable survivors are all caught by the gate-rule assertions in an own check | release_run_2: mlse_tile_vt, own check |
+| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed with scan, tree and buffers | release_run_2: mlse_tile_vt |
+| top cells | about 15,000 | 23,195 synthesized, 27,910 placed | release_run_2: mlse_vt |
+| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | release_run_2: own check |
+| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | release_run_2: own check |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile) and +14.7 ps (top), at FF | release_run_2: ECO goals |
+| tile utilization | 59% routed | 59.5% | release_run_2: mlse_tile_vt |
+| channels between tiles | at most 10 um | 9.984 um | release_run_2: top's final database |
+| outline | 84,925 um² top, 5,804 um² tile | 84,925 and 5,803 um² | release_run_2: goals |
+| static IR drop | 3% per rail: top 2%, tile 1% | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | release_run_2: mlse_vt, mlse_tile_vt |
+| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | release_run_2: mlse_vt, mlse_tile_vt |
+| DRC, LVS | clean | clean at both levels (LVS as the command's trace of metal and vias to the cells' pins, since the kit has no LVS deck) | release_run_2: all four runs |
+| slew, capacitance, fanout | Liberty's limits | no violator at either level | release_run_2: all four runs |
+| scan | full, every chain shifts | 6 chains of the top with the tiles' in series, 4 of the tile, each flushed | release_run_2: own check |
 
 ### Closed design and Vt ECO
 
@@ -80,17 +74,18 @@ cell moved, added or removed and no wire changed.
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| run | tile_signoff_4 | tile_vt_signoff_1 | top_signoff_5 | top_vt_signoff_1 |
-| setup at SS | +49.5 ps | +25.0 ps | +42.0 ps | +31.2 ps |
-| hold at FF | +12.7 ps | +12.7 ps | +16.1 ps | +16.1 ps |
-| SLVT, RVT share | 21.0%, 71.9% | 11.3%, 86.6% | 13.5%, 80.2% | 3.8%, 94.9% |
-| TT leakage | 0.0515 mW | 0.0284 mW | 1.076 mW | 1.046 mW |
-| of it in the top's own cells | | | 0.0407 mW | 0.0142 mW |
-| power at the workload | 10.97 mW | 10.70 mW | 147.4 mW | 147.1 mW |
-| cells resized | | 3,696 | | 4,104 |
+| run (release_run_2) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
+| setup at SS | +49.5 ps | +25.0 ps | +45.8 ps | +44.9 ps |
+| hold at FF | +12.7 ps | +12.7 ps | +14.7 ps | +14.7 ps |
+| SLVT, RVT share | 21.0%, 71.9% | 11.3%, 86.6% | 13.4%, 80.2% | 4.8%, 93.6% |
+| TT leakage | 0.0515 mW | 0.0284 mW | 1.076 mW | 1.049 mW |
+| of it in the top's own cells | | | 0.0407 mW | 0.0169 mW |
+| power at the workload | 10.97 mW | 10.70 mW | 147.4 mW | 147.2 mW |
+| cells resized | | 3,696 | | 3,748 |
 
 The Vt shares and the top's own-cell leakage come from the project's Vt mix
-check on the same databases. The top's TT leakage includes the SRAMs'
+check (`scripts/vt_mix.py`): on the Vt ECO's databases as part of
+`make checks`, and on the closed databases by hand in the same folder. The top's TT leakage includes the SRAMs'
 1.03 mW and leaves out the tiles, which are counted at their own level.
 
 ## Status
@@ -99,21 +94,23 @@ Closed: the specification, interface and design review (DR-1 to DR-14, each
 with its test or run), the reference model, the RTL of both levels at full
 size, the top's self-checking bench (12 runs) and the tile's own bench (7
 runs), the constraints of both modes at both levels, a flow whose stages
-repeat byte for byte at a fixed thread count, the tile through scan, clock
-tree, routing, repair ECO, Vt ECO and GDS with both designs at SIGNOFF PASS at
-the current flow, the Vt ECO with its own sign-off against the frozen closed
-design, and the hand-off views (`make handoff`, which needs the top's final
-database). The top reached SIGNOFF PASS in both designs at commit 54d9967.
+repeat byte for byte at a fixed thread count, both levels through scan, clock
+tree, routing, repair ECO, Vt ECO and GDS with all four designs at SIGNOFF
+PASS (release_run_2), the Vt ECO with its own sign-off against the frozen
+closed design, the project's own checks on the same databases, and the
+hand-off views (`make handoff`, which needs the top's final database). The
+pending list is empty.
 
-Open: the top's routing after its ECO at the current commit (304 markers in
-the feeder strip, listed in `signoff/pending` for `mlse` and `mlse_vt`); then
-release 1.0 from one uninterrupted `make tile top` and `make -j 2 signoff` at a
-clean checkout, and `make checks` on the rebuilt databases. Known limits of the verification (a
-dispatch that waits for a late learned set cannot be reached at the ports,
+Open: release 1.0, which needs one uninterrupted `make tile top` and
+`make -j 2 signoff` from a clean checkout at one commit (release_run_2 was
+split by the stale pending rows, see above). Known limits of the verification
+(a dispatch that waits for a late learned set cannot be reached at the ports,
 the 16-bit status counters never wrap in a short run, gate-level simulation
 has no delays) are listed in doc/verification.rst. The top's cell count is
 over the plan's estimate, mostly from the coefficient unit's 24 products, the
-seed queue, scan and hold buffers (see the run records).
+seed queue, scan and hold buffers (see the run records). The top's ECO route
+always stops once with DRT-1231 at the same pin and routes in its second
+session, which costs about 25 minutes of each top build.
 
 ## Using the repository
 
