@@ -9,8 +9,9 @@ Views
 -----
 
 The views are those of the Vt ECO of each level, which is the design that
-is signed off. Release 1.0 is not yet declared (see the README), so take the
-views from a build of the commit that the release names once it is.
+is signed off. Release 1.0 is commit a5cef8d, signed off by run
+``release_run_3``: take the views from a build of that commit (or of a later
+commit of main that changes only the README, doc/ and runs/).
 
 ``make handoff`` builds every view from the repository, the tile first. It
 then checks the pin order and reads the two SDC files back before it lists
@@ -39,7 +40,8 @@ SRAMs. Each timing view is written in a session with one corner loaded, from
 constraints without a driving cell on the clock port, so that the fast view
 carries the fast clock-to-output. The first entry of the ``det_valid``
 clock-to-output table is 840 ps in the SS view and 425 ps in the FF view
-(``make handoff`` in the folder of ``release_run_2``).
+(``make handoff`` in the folder of ``release_run_3``, as in ``release_run_2``
+before it).
 
 The pin table has one line per signal pin: name, edge, order along the edge
 (from 0, west to east on the south edge and south to north on the west
@@ -129,7 +131,7 @@ Hand-off checks
 file, in a session without the sign-off helper, and under the flow's own
 file. It fails when the worst slack of all paths, of the paths from the
 inputs or of the paths to the outputs differs by more than 1 ps. In
-``release_run_2`` (``make checks`` and again ``make handoff``) it gave these
+``release_run_3`` (``make checks`` and again ``make handoff``) it gave these
 worst slacks at SS, and the port paths agreed within 0.001 ps:
 
 ====== ============ ============ ============ ============
@@ -148,7 +150,7 @@ the scan check's own models, and the SRAMs with the models in ``models/``.
 testbench prints BENCH PASS at its end. All 12 runs were run with
 ``+period_ns=1.111`` and passed, in 1 to 8 seconds each (``workload`` 8 s).
 The whole check takes 3 to 6 minutes, most of it in the Verilator build; in
-``release_run_2`` it took 297 s, with all 12 runs passing.
+``release_run_3`` it took 257 s, with all 12 runs passing.
 
 The simulation has no delays, so it checks the function of the netlists and
 not their timing. The tile's SPEF is not read by any hand-off check, the

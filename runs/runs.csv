@@ -37,3 +37,7 @@ release_run_2,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,2bcd94c
 release_run_2,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,2bcd94c
 release_run_2,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,2bcd94c
 release_run_2,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,2bcd94c
+release_run_3,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,a5cef8d
+release_run_3,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,a5cef8d
+release_run_3,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,a5cef8d
+release_run_3,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,a5cef8d

@@ -10,20 +10,20 @@ feeder, eight SRAMs, the output reorder, the coefficient unit (Levinson solve
 over blocks of 65,536 errors) and a register-ring station; the tile,
 `mlse_tile`, is hardened once and placed eight times.
 
-![routed top](runs/release_run_2_top.png)
+![routed top](runs/release_run_3_top.png)
 
-**Status at commit e86bce5: both levels are signed off, and release 1.0 is
-not yet declared.** All four designs (the tile and the top, each closed and
-after the Vt ECO) gave SIGNOFF PASS, and `make checks` passed, on databases
-built from a clean checkout of commit 2bcd94c with an empty build folder
-(runs/release_run_2.rst). The flow inputs of 2bcd94c and e86bce5 are the same;
-e86bce5 only empties the pending list, whose two stale rows on the top's
-routing had failed the first sign-off of that build. The sign-off was then run
-again in the same folder, and no stage was rebuilt. That is not one
-uninterrupted `make signoff` at one commit, which release 1.0 needs, so the
-release waits for such a run (about 3 h). The flow repeats byte for byte at a
-fixed thread count: the build of record gave the same top databases, from
-routing to the final netlist, as the clean build.
+**Release 1.0 is commit a5cef8d, signed off by run `release_run_3`
+(runs/release_run_3.rst).** From a clean checkout of a5cef8d with an empty
+build folder, one uninterrupted `make tile top NUM_CORES=8` and
+`make -j 2 signoff NUM_CORES=7` rebuilt both levels to GDS, the Vt ECO
+included, in 2 h 59 min; all four designs (the tile and the top, each closed
+and after the Vt ECO, the ECOs under `--release`) gave SIGNOFF PASS, and
+`make checks` passed. `make handoff` then built every hand-off view in the
+same folder. The pending list is empty. Later commits change only the
+README, doc/ and runs/, so a checkout of main builds the same design. The
+flow repeats byte for byte at a fixed thread count: the release run's
+databases, netlists and views are those of the earlier clean build
+`release_run_2`, and its GDS and SPEF differ only in their date stamps.
 
 The RTL is frozen at commit f235556, with the outline: die 412.128 × 206.064 um
 (84,925 um²), core 411.264 × 203.904 um (83,858 um²), tiles 40.176 × 144.450 um.
@@ -33,38 +33,36 @@ synthesized netlist is byte-identical.
 
 ## Targets and results
 
-Every figure below comes from run `release_run_2` (runs/release_run_2.rst):
-the clean build of commit 2bcd94c, signed off at commit e86bce5 in the runs
-named there, and the project's own checks (`make checks`) on the same
-databases. Its tile databases are byte for byte those of the build of
-record that `tile_signoff_5` and `tile_vt_signoff_2` judged, and its tile
-figures equal theirs. runs/runs.csv and the
-records beside it give every run. SRAM timing and power rest on the kit's
-typical-only views, so those paths and the drop are estimates.
+Every figure below comes from run `release_run_3` (runs/release_run_3.rst):
+the clean build and sign-off of commit a5cef8d, release 1.0, and the
+project's own checks (`make checks`) on the same databases, in the same
+`make signoff`. runs/runs.csv and the records beside it give every run. SRAM
+timing and power rest on the kit's typical-only views, so those paths and the
+drop are estimates.
 
 | target | specification | measured, released design | run |
 |---|---|---|---|
-| core clock, tile | 900 MHz at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_2: mlse_tile_vt |
-| core clock, top | 900 MHz at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes | release_run_2: mlse_vt |
-| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_2: own check |
-| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 | release_run_2: mlse_vt |
-| bit-exact against the model | every output beat | top: 12 bench runs pass on RTL, on the synthesized and final netlists, and 12 of 12 runs pass on the assembled final netlists of both levels; tile: 7 runs of its own bench on RTL and both netlists | release_run_2: mlse_vt, mlse_tile_vt, own check |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | release_run_2: mlse_vt, mlse_tile_vt |
-| mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | release_run_2: mlse_vt |
-| mutants, tile draw | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20; the gate-enable survivors are all caught by the gate-rule assertions in an own check | release_run_2: mlse_tile_vt, own check |
-| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed with scan, tree and buffers | release_run_2: mlse_tile_vt |
-| top cells | about 15,000 | 23,195 synthesized, 27,910 placed | release_run_2: mlse_vt |
-| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | release_run_2: own check |
-| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | release_run_2: own check |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile) and +14.7 ps (top), at FF | release_run_2: ECO goals |
-| tile utilization | 59% routed | 59.5% | release_run_2: mlse_tile_vt |
-| channels between tiles | at most 10 um | 9.984 um | release_run_2: top's final database |
-| outline | 84,925 um² top, 5,804 um² tile | 84,925 and 5,803 um² | release_run_2: goals |
-| static IR drop | 3% per rail: top 2%, tile 1% | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | release_run_2: mlse_vt, mlse_tile_vt |
-| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | release_run_2: mlse_vt, mlse_tile_vt |
-| DRC, LVS | clean | clean at both levels (LVS as the command's trace of metal and vias to the cells' pins, since the kit has no LVS deck) | release_run_2: all four runs |
-| slew, capacitance, fanout | Liberty's limits | no violator at either level | release_run_2: all four runs |
-| scan | full, every chain shifts | 6 chains of the top with the tiles' in series, 4 of the tile, each flushed | release_run_2: own check |
+| core clock, tile | 900 MHz at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_3: mlse_tile_vt |
+| core clock, top | 900 MHz at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes | release_run_3: mlse_vt |
+| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_3: own check |
+| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 | release_run_3: mlse_vt |
+| bit-exact against the model | every output beat | top: 12 bench runs pass on RTL, on the synthesized and final netlists, and 12 of 12 runs pass on the assembled final netlists of both levels; tile: 7 runs of its own bench on RTL and both netlists | release_run_3: mlse_vt, mlse_tile_vt, own check |
+| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | release_run_3: mlse_vt, mlse_tile_vt |
+| mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | release_run_3: mlse_vt |
+| mutants, tile draw | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20; the gate-enable survivors are all caught by the gate-rule assertions in an own check | release_run_3: mlse_tile_vt, own check |
+| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed with scan, tree and buffers | release_run_3: mlse_tile_vt |
+| top cells | about 15,000 | 23,195 synthesized, 27,910 placed | release_run_3: mlse_vt |
+| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | release_run_3: own check |
+| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | release_run_3: own check |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile) and +14.7 ps (top), at FF | release_run_3: ECO goals |
+| tile utilization | 59% routed | 59.5% | release_run_3: mlse_tile_vt |
+| channels between tiles | at most 10 um | 9.984 um | release_run_3: top's final database |
+| outline | 84,925 um² top, 5,804 um² tile | 84,925 and 5,803 um² | release_run_3: goals |
+| static IR drop | 3% per rail: top 2%, tile 1% | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | release_run_3: mlse_vt, mlse_tile_vt |
+| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | release_run_3: mlse_vt, mlse_tile_vt |
+| DRC, LVS | clean | clean at both levels (LVS as the command's trace of metal and vias to the cells' pins, since the kit has no LVS deck) | release_run_3: all four runs |
+| slew, capacitance, fanout | Liberty's limits | no violator at either level | release_run_3: all four runs |
+| scan | full, every chain shifts | 6 chains of the top with the tiles' in series, 4 of the tile, each flushed | release_run_3: own check |
 
 ### Closed design and Vt ECO
 
@@ -74,7 +72,7 @@ cell moved, added or removed and no wire changed.
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| run (release_run_2) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
+| run (release_run_3) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
 | setup at SS | +49.5 ps | +25.0 ps | +45.8 ps | +44.9 ps |
 | hold at FF | +12.7 ps | +12.7 ps | +14.7 ps | +14.7 ps |
 | SLVT, RVT share | 21.0%, 71.9% | 11.3%, 86.6% | 13.4%, 80.2% | 4.8%, 93.6% |
@@ -85,32 +83,35 @@ cell moved, added or removed and no wire changed.
 
 The Vt shares and the top's own-cell leakage come from the project's Vt mix
 check (`scripts/vt_mix.py`): on the Vt ECO's databases as part of
-`make checks`, and on the closed databases by hand in the same folder. The top's TT leakage includes the SRAMs'
-1.03 mW and leaves out the tiles, which are counted at their own level.
+`make checks`, and on the closed databases by hand in the same folder. The
+top's TT leakage includes the SRAMs' 1.03 mW and leaves out the tiles, which are counted at their own level.
 
 ## Status
 
-Closed: the specification, interface and design review (DR-1 to DR-14, each
-with its test or run), the reference model, the RTL of both levels at full
-size, the top's self-checking bench (12 runs) and the tile's own bench (7
-runs), the constraints of both modes at both levels, a flow whose stages
-repeat byte for byte at a fixed thread count, both levels through scan, clock
-tree, routing, repair ECO, Vt ECO and GDS with all four designs at SIGNOFF
-PASS (release_run_2), the Vt ECO with its own sign-off against the frozen
-closed design, the project's own checks on the same databases, and the
-hand-off views (`make handoff`, which needs the top's final database). The
-pending list is empty.
+Closed: release 1.0 (commit a5cef8d, run release_run_3). That is the
+specification, interface and design review (DR-1 to DR-14, each with its
+test or run), the reference model, the RTL of both levels at full size, the
+top's self-checking bench (12 runs) and the tile's own bench (7 runs), the
+constraints of both modes at both levels, a flow whose stages repeat byte for
+byte at a fixed thread count, both levels through scan, clock tree, routing,
+repair ECO, Vt ECO and GDS with all four designs at SIGNOFF PASS, the Vt ECO
+with its own sign-off against the frozen closed design, the project's own
+checks on the same databases, and the hand-off views (`make handoff`, which
+needs the top's final database). The pending list is empty: no target is
+missed.
 
-Open: release 1.0, which needs one uninterrupted `make tile top` and
-`make -j 2 signoff` from a clean checkout at one commit (release_run_2 was
-split by the stale pending rows, see above). Known limits of the verification
-(a dispatch that waits for a late learned set cannot be reached at the ports,
+Open, none of it a sign-off item: the known limits of the verification (a
+dispatch that waits for a late learned set cannot be reached at the ports,
 the 16-bit status counters never wrap in a short run, gate-level simulation
-has no delays) are listed in doc/verification.rst. The top's cell count is
-over the plan's estimate, mostly from the coefficient unit's 24 products, the
-seed queue, scan and hold buffers (see the run records). The top's ECO route
-always stops once with DRT-1231 at the same pin and routes in its second
-session, which costs about 25 minutes of each top build.
+has no delays), listed in doc/verification.rst; the limits of the hand-off
+checks (the hand-off SDC is compared with the flow's at SS only, the tile's
+SPEF is read by no hand-off check, the merged GDS has no DRC or LVS beyond
+each level's sign-off run, and the LEF is not compared with the GDS), listed
+in doc/integration.rst. The top's cell count is over the plan's estimate,
+mostly from the coefficient unit's 24 products, the seed queue, scan and hold
+buffers (see the run records). The top's ECO route always stops once with
+DRT-1231 at the same pin and routes in its second session, which costs about
+25 minutes of each top build.
 
 ## Using the repository
 
