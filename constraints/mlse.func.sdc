@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # clk
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -38,9 +38,9 @@ set_output_delay {*}$core -max 555 [get_ports {det_valid det_symbol* det_error*}
 set_output_delay {*}$core -min 0 [get_ports {det_valid det_symbol* det_error*}]
 
 # clk scan ports, 40% of the period
-set_input_delay {*}$core -max 444 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core -max [expr {round(0.4 * $::env(CLOCK_PERIOD_PS))}] [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_output_delay {*}$core -max 444 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core -max [expr {round(0.4 * $::env(CLOCK_PERIOD_PS))}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
 # ring ports, with the ring_clk scan chain at 40% of its period
@@ -57,14 +57,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 # The core reset is asynchronous to clk and enters a two-flop synchronizer.
 # Bound its wire to one period and drop its hold check, since its edges may
 # come at any time.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and ring_clk are asynchronous. Each crossing carries a held word whose
 # request passes a two-flop synchronizer, so the word must settle within one
 # clk period, well before the synchronized request samples it. Bound the
 # crossing paths to that and drop their hold checks.
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -53,14 +53,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 # The core reset is asynchronous to clk in this mode too, and enters the same
 # two-flop synchronizer. Bound its wire to one functional period and drop its
 # hold check, since its edges may come at any time.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and ring_clk are asynchronous. Each crossing carries a held word whose
 # request passes a two-flop synchronizer, so the word must settle within one
 # functional clk period, as in the functional mode. Bound the crossing paths
 # to that and drop their hold checks.
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
-set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

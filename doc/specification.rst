@@ -506,3 +506,65 @@ with a core of 411.264 × 203.904 um (83,858 um²), holding eight tiles of
 40.176 × 144.450 um. A later change of the RTL or the outline needs a reason
 from a report, a review or a failing test, and is listed here with it.
 
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL and the same flow.
+The grade is a setting of the build (``GRADE=900m``, the default, or
+``GRADE=1g``), each grade builds in a folder of its own, and each grade's
+settings file (``flow/LEVEL.1g.cfg``) is read over the level's own. The
+sign-off names of the 1 GHz grade end in ``_1g``.
+
+========================== ======================= =======================
+item                       900 MHz grade           1 GHz grade
+========================== ======================= =======================
+``clk`` in ``func``        1111 ps                 1000 ps
+payload rate per instance  6.525 GSym/s            7.25 GSym/s
+instances for one 60 GBd   10                      9
+dimension
+``eq_*`` input delay       445 ps                  445 ps
+``det_*`` output delay     555 ps                  555 ps
+tile input budget          444 ps                  640 ps
+tile output budget         555 ps                  750 ps
+IR-drop split, top + tile  2% + 1%                 2.4% + 0.6%
+SRAM power for IR          3 mW and 2 mW           3.34 mW and 2.23 mW
+top die                    412.128 × 206.064 um    412.128 × 206.064 um
+tile                       40.176 × 144.450 um     40.176 × 145.800 um
+========================== ======================= =======================
+
+The port delays of ``eq_*`` and ``det_*`` are the neighbours' own delays, so
+they do not shrink with the clock. The top's die, pins and pin order are
+those of the 900 MHz grade, so that either grade drops into the same place.
+
+The tile of the 1 GHz grade keeps the released width, so the tiles keep
+their places and pitch in the top, and takes the height that holds its core
+at 59% utilization. Its core is sized as in Sizes with the growth that the
+grade's first routed tile showed (1.05 for the tree and repair buffers, where
+the 900 MHz tile took 1.03):
+
+.. code-block:: text
+
+   core = 2,960 um² × 1.07 × 1.05 / 0.59 = 5,637 um²
+   height = 5,637 um² / 39.312 um + 2 × 1.08 um = 145.55 um, 145.800 um in rows
+
+The feeder strip keeps the height that the taller tiles leave it.
+
+The two one-cycle loops of the tile (the recursion and the decision loop)
+start and end on the same registers, so useful skew and the clock tree give
+them nothing. A trial on the released tile at 1000 ps showed that drive
+strength and Vt alone take both loops past zero with little SLVT, so the
+RTL is the released one (run record ``loop_trial_1g``).
+
+The tile's port budgets of the 1 GHz grade hold its port paths near the
+delay that they have after the clock tree, so that the top, which times those
+paths through the tile's timing views, keeps the rest of the period. After
+placement an input path took 160 ps from its pin to its register and an
+output path 159 ps from its register to its pin. The input budget leaves
+327 ps, because hold buffers on the input paths and the word and window
+gates, whose enables come straight from the ports and are due before the
+registers' mean clock arrival, need more than the placed delay (a budget of
+740 ps left those gates 20 ps short after the tree, run record
+``tile_1g_route``). For the same reason the tile's Vt stage leaves the cells
+on the port paths as they are in this grade. Flat timing across both levels
+is the judge of the split.

@@ -48,6 +48,14 @@ foreach command $commands {
   if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $command]} {
     continue
   }
+
+  # Put in the grade's period and budgets, and work out the sums on them
+  while {[regexp {\$::env\((\w+)\)} $command reference name]} {
+    set command [string map [list $reference $::env($name)] $command]
+  }
+  while {[regexp {\[expr \{([-+*/(). 0-9a-z]*)\}\]} $command formula inside]} {
+    set command [string map [list $formula [expr $inside]] $command]
+  }
   if {$command eq "" && [lindex $lines end] eq ""} {
     continue
   }

@@ -17,7 +17,11 @@ proc read_settings {path} {
   return $result
 }
 
-set settings [read_settings $::env(SETTINGS)]
+# Read the level's settings, then the grade's, whose values take precedence
+set settings [dict create]
+foreach path $::env(SETTINGS) {
+  set settings [dict merge $settings [read_settings $path]]
+}
 
 proc setting {name} {
   if {![dict exists $::settings $name]} {
@@ -72,6 +76,14 @@ proc lef_files {} {
     }
   }
   return $files
+}
+
+# Give the constraints the grade's period and port budgets
+set ::env(CLOCK_PERIOD_PS) [setting period_ps]
+foreach name {input_budget_ps output_budget_ps} {
+  if {[dict exists $::settings $name]} {
+    set ::env([string toupper $name]) [setting $name]
+  }
 }
 
 proc flop_tag {} {

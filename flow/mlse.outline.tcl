@@ -17,6 +17,16 @@ set tile_x0 [expr {ceil([dict get $outline tile_side_margin] / $pitch) * $pitch}
 set die_width [expr {$tile_x0 + ([dict get $outline tiles] - 1) * $tile_step + $tile_width + $tile_x0}]
 set die_width [expr {ceil($die_width / 0.864) * 0.864}]
 set die_height [expr {$die_width / [dict get $outline die_aspect]}]
+
+# Keep the outline of the released grade where a grade fixes it, so that the
+# grades share one footprint
+if {[dict exists $::settings die_size]} {
+  set row_width $die_width
+  lassign [setting die_size] die_width die_height
+  if {$row_width > $die_width} {
+    error [format "the row of tiles needs a die %.3f um wide, more than %.3f um" $row_width $die_width]
+  }
+}
 set tile_y [expr {floor(($die_height - [dict get $outline tile_north_margin] - $tile_height) / $pitch) * $pitch}]
 set strip [expr {$tile_y - [setting core_margin_y]}]
 

@@ -24,11 +24,18 @@ set side [dict get $outline tile_side_margin]
 set height_rest [expr {[dict get $outline strip_height] + [dict get $outline tile_north_margin]}]
 set margin_x [setting core_margin_x]
 set margin_y [setting core_margin_y]
-set k [expr {$aspect * $height_rest - ($tiles - 1) * $channel - 2 * $side - 2 * $tiles * $margin_x}]
-set b [expr {$k - 2 * $aspect * $margin_y}]
-set c [expr {-2 * $margin_y * $k - $tiles * $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set die_width [expr {($aspect * ($die_height + $height_rest) - ($tiles - 1) * $channel - 2 * $side) / $tiles}]
+if {[dict exists $::settings tile_width]} {
+  # Keep the width of a grade whose top outline is fixed, and take the height
+  # that holds the core area
+  set die_width [setting tile_width]
+  set die_height [expr {$core_area / ($die_width - 2 * $margin_x) + 2 * $margin_y}]
+} else {
+  set k [expr {$aspect * $height_rest - ($tiles - 1) * $channel - 2 * $side - 2 * $tiles * $margin_x}]
+  set b [expr {$k - 2 * $aspect * $margin_y}]
+  set c [expr {-2 * $margin_y * $k - $tiles * $core_area}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+  set die_width [expr {($aspect * ($die_height + $height_rest) - ($tiles - 1) * $channel - 2 * $side) / $tiles}]
+}
 
 # Snap the height to whole rows and the width to the site and M5 pitches
 set row 0.27

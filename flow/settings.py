@@ -3,15 +3,18 @@
 import re
 
 
-def read(path):
-    """Return the settings of one level as a dict of value lists."""
+def read(paths):
+    """Return the settings of one level as a dict of value lists. A list of
+    files separated by spaces is read in order, later values replacing
+    earlier ones, as a grade's file does for its level's."""
     result = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            result[words[0]] = words[1:]
+    for path in paths.split():
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                result[words[0]] = words[1:]
     return result
 
 

@@ -25,10 +25,23 @@ proc timing_holds {} {
     [sta::max_capacitance_violation_count] <= $::cap_before}]
 }
 
-# List the LVT and SLVT logic cells that have an RVT twin and at least the
-# least slack at their outputs, most slack first
+# Leave the cells between the data ports and their registers alone where
+# the grade asks for it. A parent level times those paths through this
+# level's view, which leaves them slack here that the parent needs.
 set db [ord::get_db]
 set rejected [dict create]
+if {[dict exists $::settings vt_keep_ports] && [setting vt_keep_ports]} {
+  set inputs [get_ports -quiet [setting vt_keep_ports_in]]
+  set outputs [get_ports -quiet [setting vt_keep_ports_out]]
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "the Vt port keep-out matches no input or no output"
+  }
+  set boundary [concat [all_fanout -from $inputs -only_cells] [all_fanin -to $outputs -only_cells]]
+  foreach cell $boundary {
+    dict set rejected [get_full_name $cell] 1
+  }
+  puts [format "Vt: %d cells on the port paths kept as they are" [dict size $rejected]]
+}
 proc vt_candidates {} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {

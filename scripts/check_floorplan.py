@@ -32,12 +32,14 @@ SUPPLIES = ("POWER", "GROUND")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
-parser.add_argument("--settings", required=True)
+parser.add_argument("--settings", required=True, nargs="+",
+                    help="settings files of the level and grade, later ones taking precedence")
 parser.add_argument("--limits", required=True)
 parser.add_argument("--routed", action="store_true", help="hold utilization to the target itself")
 arguments = parser.parse_args()
 
-config = settings.read(arguments.settings)
+settings_files = " ".join(arguments.settings).split()
+config = settings.read(" ".join(settings_files))
 with open(arguments.limits, "rb") as handle:
     limits = tomllib.load(handle)
 
@@ -95,7 +97,7 @@ blocks = sorted((inst for inst in block.getInsts()
 if target["channel_um"] is None:
     report("keep-outs", not blocks, f"{len(blocks)} hardened blocks in {level}")
 else:
-    outline = settings.read(os.path.join(os.path.dirname(arguments.settings), config["outline"][0]))
+    outline = settings.read(os.path.join(os.path.dirname(settings_files[0]), config["outline"][0]))
     setting = settings.number(outline, "tile_channel")
     report("keep-outs", setting <= target["channel_um"],
            f"settings channel {setting:.1f} um, at most {target['channel_um']:.1f} um")

@@ -10,7 +10,8 @@ LANES = 8
 FIELDS = ["pin", "edge", "order", "layer", "x_um", "y_um"]
 
 parser = argparse.ArgumentParser(description="Compare a pin order table with the order of the interface document.")
-parser.add_argument("--pins", default="build/mlse/handoff/mlse.pins.csv")
+parser.add_argument("--build-root", default="build", help="build folder of the grade, e.g. build or build/1g")
+parser.add_argument("--pins", help="default BUILD_ROOT/mlse/handoff/mlse.pins.csv")
 arguments = parser.parse_args()
 
 
@@ -41,7 +42,7 @@ west = (["rst_n", "scan_en"] + bus("scan_in", 6) + bus("scan_out", 6) + ["ring_r
 expected = {"south": south, "west": west, "north": [], "east": []}
 
 # Read the table
-path = Path(arguments.pins)
+path = Path(arguments.pins or Path(arguments.build_root) / "mlse" / "handoff" / "mlse.pins.csv")
 if not path.exists():
     stop(f"no pin table {path}")
 progress(f"reading {path}")

@@ -40,9 +40,11 @@ parser.add_argument("--no-parasitics", action="store_true", help="time placed ne
 parser.add_argument("--mode", action="append", help="func or shift (default both)")
 parser.add_argument("--corner", action="append", help="SS or FF (default both)")
 parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE in place of constraints/TOP.MODE.sdc")
-parser.add_argument("--run-suffix", default="", help="sign-off runs are build/signoff/LEVEL plus this, e.g. _vt")
+parser.add_argument("--run-suffix", default="", help="sign-off runs are build/signoff/LEVEL plus this, e.g. _vt or _1g_vt")
+parser.add_argument("--build-root", default="build", help="build folder of the grade, e.g. build or build/1g")
+parser.add_argument("--period-ps", type=int, help="clk period that the constraints read (default CLOCK_PERIOD_PS)")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--build", default="build/checks/flat")
+parser.add_argument("--build", help="work folder (default BUILD_ROOT/checks/flat)")
 arguments = parser.parse_args()
 
 
@@ -57,7 +59,8 @@ def stop(text):
 
 
 started = time.time()
-build = ROOT / arguments.build
+build_root = ROOT / arguments.build_root
+build = ROOT / (arguments.build or build_root / "checks" / "flat")
 build.mkdir(parents=True, exist_ok=True)
 modes = arguments.mode or ["func", "shift"]
 corners = arguments.corner or ["SS", "FF"]
@@ -67,6 +70,17 @@ for entry in arguments.sdc:
     constraints[mode] = Path(path).resolve()
 if arguments.source == "place" and not arguments.no_parasitics:
     stop("placed levels have no parasitics; give --no-parasitics to time them without")
+
+# Give the constraints the grade's clk period
+period_ps = arguments.period_ps or os.environ.get("CLOCK_PERIOD_PS")
+if not period_ps:
+    stop("no clk period; give --period-ps")
+progress(f"clk period {period_ps} ps")
+
+
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
 
 # Find or write both levels' netlists, and their parasitics
 netlists = {}
@@ -79,22 +93,22 @@ for level in (arguments.top, arguments.block):
             spefs[level, corner] = run / "parasitics" / f"{corner}.spef"
         continue
     if arguments.source == "flow":
-        netlists[level] = ROOT / "build" / level / "final.v"
+        netlists[level] = build_root / level / "final.v"
         for corner in corners:
-            spefs[level, corner] = ROOT / "build" / level / "final.spef"
+            spefs[level, corner] = build_root / level / "final.spef"
         continue
-    odb = ROOT / "build" / level / "place.odb"
+    odb = build_root / level / "place.odb"
     if not odb.exists():
-        stop(f"no database {odb.relative_to(ROOT)}")
+        stop(f"no database {shown(odb)}")
     netlists[level] = build / f"{level}_place.v"
     script = build / f"write_{level}.tcl"
     script.write_text(WRITE.format(odb=odb, netlist=netlists[level]))
-    progress(f"writing {netlists[level].name} from {odb.relative_to(ROOT)}")
+    progress(f"writing {netlists[level].name} from {shown(odb)}")
     with open(build / f"write_{level}.log", "w") as log:
         if subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)], stdout=log, stderr=subprocess.STDOUT).returncode:
             stop(f"write_verilog failed, see {log.name}")
 needed = dict.fromkeys([*netlists.values(), *spefs.values(), *constraints.values()])
-absent = [str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path) for path in needed if not path.exists()]
+absent = [str(shown(path)) for path in needed if not path.exists()]
 if absent:
     stop(f"missing {', '.join(absent)}")
 if arguments.source == "flow":
@@ -140,7 +154,8 @@ for corner in corners:
 def session(mode, corner):
     report = build / f"{mode}_{corner}.rpt"
     log = build / f"{mode}_{corner}.log"
-    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=arguments.top, FLAT_BLOCK=arguments.block,
+    environment = dict(os.environ, CLOCK_PERIOD_PS=str(period_ps),
+                       FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_TOP=arguments.top, FLAT_BLOCK=arguments.block,
                        FLAT_LIBS=" ".join(str(path) for path in libraries[corner]),
                        FLAT_TOP_NETLIST=str(netlists[arguments.top]), FLAT_BLOCK_NETLIST=str(netlists[arguments.block]),
                        FLAT_TOP_SPEF=str(spefs.get((arguments.top, corner), "")),
@@ -156,7 +171,7 @@ def session(mode, corner):
     seconds = time.time() - begun
     if result.returncode != 0 or not found:
         errors = [line for line in text.splitlines() if "Error" in line or "ERROR" in line][:3]
-        progress(f"{mode} {corner}: failed after {seconds:.0f} s, see {log.relative_to(ROOT)}: {' '.join(errors)}")
+        progress(f"{mode} {corner}: failed after {seconds:.0f} s, see {shown(log)}: {' '.join(errors)}")
         return mode, corner, None, None, seconds
     progress(f"{mode} {corner}: done in {seconds:.0f} s")
     return mode, corner, float(found.group(1)), float(found.group(2)), seconds

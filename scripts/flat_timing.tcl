@@ -50,6 +50,7 @@ if {$parasitics} {
 
 # Constrain with the top's SDC of this mode
 read_sdc $::env(FLAT_SDC)
+puts "\[flat $mode $corner\] clk period [format %g [get_property [get_clocks clk] period]] ps"
 if {$parasitics} {
   set_propagated_clock [all_clocks]
 }

@@ -33,7 +33,10 @@ build = ROOT / arguments.build
 build.mkdir(parents=True, exist_ok=True)
 
 # Collect the design files, the SRAM models and the bench
-design = json.loads((ROOT / arguments.design).read_text())
+design_path = ROOT / arguments.design
+if not design_path.exists():
+    stop(f"no {arguments.design}")
+design = json.loads(design_path.read_text())
 files = [ROOT / name for name in design["files"]]
 models = sorted((ROOT / "models").glob("*.v"))
 sources = [BENCH / "four_state_tb.sv", *files, *models, BENCH / "icg.v"]

@@ -21,16 +21,17 @@ MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 TILE_COPIES = 8
 
 parser = argparse.ArgumentParser(description="Run the top's bench on the final netlists of both levels.")
-parser.add_argument("--top-netlist", default="build/mlse/final.v")
-parser.add_argument("--tile-netlist", default="build/mlse_tile/final.v")
+parser.add_argument("--build-root", default="build", help="build folder of the grade, e.g. build or build/1g")
+parser.add_argument("--top-netlist", help="default BUILD_ROOT/mlse/final.v")
+parser.add_argument("--tile-netlist", help="default BUILD_ROOT/TILE/final.v")
 parser.add_argument("--tile", default="mlse_tile", help="module of the hardened tile")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--test", action="append", default=[], help="run only this plusarg, e.g. +test=workload")
-parser.add_argument("--period-ns", default="1.111")
+parser.add_argument("--period-ns", help="clk period of the bench (default the design's)")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--build", default="build/checks/gate_assembled")
+parser.add_argument("--build", help="work folder (default BUILD_ROOT/checks/gate_assembled)")
 arguments = parser.parse_args()
 
 
@@ -44,11 +45,12 @@ def stop(text):
 
 
 def relative(path):
-    return os.path.relpath(path, ROOT)
+    return os.path.relpath(path, ROOT) if Path(path).is_relative_to(ROOT) else str(path)
 
 
 started = time.time()
-build = ROOT / arguments.build
+build_root = ROOT / arguments.build_root
+build = ROOT / (arguments.build or build_root / "checks" / "gate_assembled")
 build.mkdir(parents=True, exist_ok=True)
 
 # Collect the netlists, the bench and the models
@@ -64,8 +66,19 @@ if not design_path.exists():
     stop(f"no {arguments.design}")
 design = json.loads(design_path.read_text())
 bench = design["bench"]
+
+# Run the bench at the design's own clk period, which must be the grade's
+periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+if len(periods) != 1:
+    stop(f"{arguments.design} gives no single clk period")
+period_ns = arguments.period_ns or f"{periods[0]:g}"
+if abs(float(period_ns) - periods[0]) > 1e-6:
+    stop(f"the period {period_ns} ns is not the clk period of {arguments.design}, {periods[0]:g} ns")
+progress(f"clk period {period_ns} ns")
+
 package = ROOT / "rtl" / "mlse_pkg.sv"
-netlists = {"top": ROOT / arguments.top_netlist, "tile": ROOT / arguments.tile_netlist}
+netlists = {"top": ROOT / (arguments.top_netlist or build_root / "mlse" / "final.v"),
+            "tile": ROOT / (arguments.tile_netlist or build_root / arguments.tile / "final.v")}
 sources = [*netlists.values(), package, *(ROOT / name for name in bench["files"]), CELL_MODELS, *MACRO_MODELS]
 absent = [str(relative(path)) for path in sources if not path.exists()]
 if not MACRO_MODELS:
@@ -133,7 +146,7 @@ def simulate(plusarg):
     log = build / f"run_{name}.log"
 
     # Start every flop and memory word at a random value
-    command = [str(image), plusarg, f"+period_ns={arguments.period_ns}", f"+verilator+seed+{arguments.seed}",
+    command = [str(image), plusarg, f"+period_ns={period_ns}", f"+verilator+seed+{arguments.seed}",
                "+verilator+rand+reset+2"]
     begun = time.time()
     with open(log, "w") as handle:

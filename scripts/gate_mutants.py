@@ -22,7 +22,7 @@ VERILATOR_FLAGS = [
 parser = argparse.ArgumentParser(description="Run the tile's bench on each gate-enable mutant of the RTL.")
 parser.add_argument("--design", default="designs/mlse_tile.json")
 parser.add_argument("--mutants", default="tests/cases/gate_mutants.toml")
-parser.add_argument("--period-ns", default="1.111")
+parser.add_argument("--period-ns", help="clk period of the bench (default the design's)")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=600, help="seconds for each build and each run")
 parser.add_argument("--build", default="build/checks/gate_mutants")
@@ -39,6 +39,9 @@ def stop(text):
 
 
 # Read the design, its bench and the mutants
+for name in (arguments.design, arguments.mutants):
+    if not (ROOT / name).is_file():
+        stop(f"missing {name}")
 design = json.loads((ROOT / arguments.design).read_text())
 bench = design["bench"]
 mutants = tomllib.loads((ROOT / arguments.mutants).read_text())["mutant"]
@@ -52,6 +55,15 @@ for path in sources + models:
     if not path.is_file():
         stop(f"missing {path.relative_to(ROOT)}")
 runs = bench["plusargs"]
+
+# Run the bench at the design's own clk period, which must be the grade's
+periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+if len(periods) != 1:
+    stop(f"{arguments.design} gives no single clk period")
+period_ns = arguments.period_ns or f"{periods[0]:g}"
+if abs(float(period_ns) - periods[0]) > 1e-6:
+    stop(f"the period {period_ns} ns is not the clk period of {arguments.design}, {periods[0]:g} ns")
+
 work = ROOT / arguments.build
 shutil.rmtree(work, ignore_errors=True)
 work.mkdir(parents=True)
@@ -85,7 +97,7 @@ def trial(name, edit):
         return name, "error", f"build failed, see {folder / 'build.log'}"
     for index, plusargs in enumerate(runs):
         log_path = folder / f"run{index}.log"
-        command = [str(folder / "obj" / "bench"), *plusargs.split(), f"+period_ns={arguments.period_ns}"]
+        command = [str(folder / "obj" / "bench"), *plusargs.split(), f"+period_ns={period_ns}"]
         with open(log_path, "w") as log:
             try:
                 result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT,
@@ -106,7 +118,7 @@ def trial(name, edit):
 
 
 started = time.time()
-progress(f"{len(mutants)} mutants, bench {bench['top']} with {len(runs)} runs, {arguments.jobs} at a time")
+progress(f"{len(mutants)} mutants, bench {bench['top']} with {len(runs)} runs at {period_ns} ns, {arguments.jobs} at a time")
 trials = [("baseline", None)] + [(f"mutant{entry['number']}", entry) for entry in mutants]
 results = {}
 with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:

@@ -12,8 +12,8 @@ ROOT = Path(__file__).resolve().parent.parent
 TOTAL_PCT = 3.0
 
 parser = argparse.ArgumentParser(description="Add the top's and the tile's static drop on each rail and hold the sum to the specification's limit.")
-parser.add_argument("--top", default="mlse")
-parser.add_argument("--block", default="mlse_tile")
+parser.add_argument("--top", default="mlse", help="sign-off name of the top, whose limits give its share, e.g. mlse_1g")
+parser.add_argument("--block", default="mlse_tile", help="sign-off name of the tile, e.g. mlse_tile_1g")
 parser.add_argument("--top-report", help="default build/signoff/TOP/report.json")
 parser.add_argument("--block-report", help="default build/signoff/BLOCK/report.json")
 arguments = parser.parse_args()
@@ -22,6 +22,9 @@ arguments = parser.parse_args()
 def budget(level):
     """The level's share of the drop, from its limits."""
     path = ROOT / "signoff" / f"{level}.limits.toml"
+    if not path.exists():
+        print(f"ir_share: FAIL (no limits {shown(path)})")
+        sys.exit(1)
     with open(path, "rb") as handle:
         limits = tomllib.load(handle)
     return float(limits["limits"]["ir_drop_pct"])
@@ -57,6 +60,9 @@ reports = {
 }
 shares = {level: budget(level) for level in reports}
 print(f"[ir] budgets: {arguments.top} {shares[arguments.top]:g}%, {arguments.block} {shares[arguments.block]:g}%, sum {TOTAL_PCT:g}%", flush=True)
+if sum(shares.values()) > TOTAL_PCT + 1e-9:
+    print(f"ir_share: FAIL (the shares add to {sum(shares.values()):g}%, over {TOTAL_PCT:g}%)")
+    sys.exit(1)
 
 figures = {}
 for level, path in reports.items():
@@ -69,14 +75,16 @@ for level, path in reports.items():
 # Judge each rail at each level and their sum
 failed = 0
 rails = sorted(set(figures[arguments.top]) | set(figures[arguments.block]))
-print(f"{'rail':<8} {arguments.top:>9} {arguments.block:>10} {'sum':>7}  result")
+top_width = max(9, len(arguments.top))
+block_width = max(10, len(arguments.block))
+print(f"{'rail':<8} {arguments.top:>{top_width}} {arguments.block:>{block_width}} {'sum':>7}  result")
 for rail in rails:
     top = figures[arguments.top].get(rail)
     block = figures[arguments.block].get(rail)
     if top is None or block is None:
         failed += 1
         missing = arguments.top if top is None else arguments.block
-        print(f"{rail:<8} {'-' if top is None else f'{top:.3f}%':>9} {'-' if block is None else f'{block:.3f}%':>10} {'-':>7}  "
+        print(f"{rail:<8} {'-' if top is None else f'{top:.3f}%':>{top_width}} {'-' if block is None else f'{block:.3f}%':>{block_width}} {'-':>7}  "
               f"FAIL (no figure at {missing})")
         continue
     total = top + block
@@ -85,7 +93,7 @@ for rail in rails:
                                        (f"sum over {TOTAL_PCT:g}%", total > TOTAL_PCT)) if bad]
     failed += bool(problems)
     verdict = f"FAIL ({', '.join(problems)})" if problems else "PASS"
-    print(f"{rail:<8} {top:>8.3f}% {block:>9.3f}% {total:>6.3f}%  {verdict}")
+    print(f"{rail:<8} {top:>{top_width - 1}.3f}% {block:>{block_width - 1}.3f}% {total:>6.3f}%  {verdict}")
 if failed:
     print(f"ir_share: FAIL ({failed} of {len(rails)} rails)")
     sys.exit(1)

@@ -23,7 +23,8 @@ MARGIN = 100
 
 parser = argparse.ArgumentParser(description="Flush a pattern through every scan chain of a netlist.")
 parser.add_argument("--level", help="level whose database is read, e.g. mlse_tile")
-parser.add_argument("--stage", default="place", help="database stage under build/LEVEL, e.g. place or final")
+parser.add_argument("--stage", default="place", help="database stage under BUILD_ROOT/LEVEL, e.g. place or final")
+parser.add_argument("--build-root", default="build", help="build folder of the grade, e.g. build or build/1g")
 parser.add_argument("--block", action="append", default=[], help="hardened block simulated as its own netlist")
 parser.add_argument("--netlist", action="append", default=[], help="netlist to read instead of a database")
 parser.add_argument("--top", help="top module of --netlist")
@@ -32,7 +33,7 @@ parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--scan-in", default="scan_in")
 parser.add_argument("--scan-out", default="scan_out")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--build", help="work folder (default build/checks/scan_NAME)")
+parser.add_argument("--build", help="work folder (default BUILD_ROOT/checks/scan_NAME)")
 arguments = parser.parse_args()
 
 
@@ -43,6 +44,10 @@ def progress(text):
 def stop(text):
     print(f"[scan] cannot run: {text}", flush=True)
     sys.exit(2)
+
+
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
 
 
 def run(command, log):
@@ -318,7 +323,8 @@ elif arguments.netlist and arguments.top:
     name = arguments.top
 else:
     stop("give --level, or --netlist with --top")
-build = Path(arguments.build or ROOT / "build" / "checks" / f"scan_{name}")
+build_root = ROOT / arguments.build_root
+build = Path(arguments.build or build_root / "checks" / f"scan_{name}").resolve()
 build.mkdir(parents=True, exist_ok=True)
 started = time.time()
 
@@ -326,11 +332,11 @@ started = time.time()
 netlists = [Path(path) for path in arguments.netlist]
 if arguments.level:
     for level in [arguments.level] + arguments.block:
-        odb = ROOT / "build" / level / f"{arguments.stage}.odb"
+        odb = build_root / level / f"{arguments.stage}.odb"
         if not odb.exists():
-            stop(f"no database {odb.relative_to(ROOT)}")
+            stop(f"no database {shown(odb)}")
         netlist = build / f"{level}.v"
-        progress(f"writing {netlist.name} from {odb.relative_to(ROOT)}")
+        progress(f"writing {netlist.name} from {shown(odb)}")
         script = build / f"write_{level}.tcl"
         script.write_text(f"read_db {{{odb}}}\nwrite_verilog {{{netlist}}}\n")
         run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)], build / f"write_{level}.log")

@@ -17,6 +17,7 @@ read_constraints $sdc
 if {!$::env(TIMING_HELPER) && ([namespace exists ::clock_arrival] || [info procs at_mean_arrival] ne "")} {
   error "$sdc sources the sign-off helper"
 }
+puts "\[sdc_timing\] [file tail $sdc] read, clk period [format %g [get_property [get_clocks clk] period]] ps"
 
 # Take the worst slack of the paths that the options select
 proc worst {side args} {

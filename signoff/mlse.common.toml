@@ -1,12 +1,4 @@
-# Modes, macros, scan and port budgets shared by the closed design and the Vt ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mlse.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mlse.shift.sdc"]
+# Macros, scan and crossings of both grades, closed and after the Vt ECO
 
 [[macro]]
 name = "fakeram_256x64"
@@ -15,14 +7,6 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
-
-# Both top designs hold the Vt-recovered tile, so levels reads its ECO run
-[[macro]]
-name = "mlse_tile"
-lef = "build/mlse_tile/mlse_tile.lef"
-gds = "build/mlse_tile/final.gds"
-report = "build/signoff/mlse_tile_vt/report.json"
-lib = { slow = "build/mlse_tile/mlse_tile_ss.lib", typical = "build/mlse_tile/mlse_tile_tt.lib", fast = "build/mlse_tile/mlse_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-include = ["signoff/mlse.limits.toml", "signoff/mlse.common.toml"]
+include = ["signoff/mlse.limits.toml", "signoff/mlse.common.toml", "signoff/mlse.grade.toml"]
 design = "design.json"
 patience = 4
 

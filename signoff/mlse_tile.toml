@@ -1,4 +1,4 @@
-include = ["signoff/mlse_tile.limits.toml", "signoff/mlse_tile.common.toml"]
+include = ["signoff/mlse_tile.limits.toml", "signoff/mlse_tile.common.toml", "signoff/mlse_tile.grade.toml"]
 design = "designs/mlse_tile.json"
 
 # The closed design before Vt recovery: the frozen start of the Vt ECO

@@ -1,4 +1,5 @@
-include = ["signoff/mlse.limits.toml", "signoff/mlse.common.toml"]
+include = ["signoff/mlse.limits.toml", "signoff/mlse.common.toml", "signoff/mlse.grade.toml",
+  "signoff/vt.goals.toml"]
 design = "design.json"
 patience = 4
 
@@ -13,53 +14,3 @@ start = "build/mlse/closed/final.odb"
 keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the Vt flavours share their layout, so the ECO changes cell masters and nothing else"
-
-# No setup or hold violation in either mode at any corner
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_func_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_func_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_shift_SS_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_shift_TT_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_shift_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.0

@@ -1,0 +1,15 @@
+include = ["signoff/mlse_tile_1g.limits.toml", "signoff/mlse_tile.common.toml", "signoff/mlse_tile_1g.grade.toml",
+  "signoff/vt.goals.toml"]
+design = "designs/mlse_tile_1g.json"
+
+# Vt recovery, an ECO on the closed design that swaps only cell masters
+[files]
+synth = "build/1g/mlse_tile/synth.v"
+odb = "build/1g/mlse_tile/final.odb"
+gds = "build/1g/mlse_tile/final.gds"
+
+[frozen]
+start = "build/1g/mlse_tile/closed/final.odb"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "the Vt flavours share their layout, so the ECO changes cell masters and nothing else"
