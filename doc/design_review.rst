@@ -168,3 +168,64 @@ demonstrations).
        crossing word is loaded only from it, when the handshake is idle.
      - bench ``test=core_reset`` (three commits in reset, then a write of P1
        without a commit; the stream must use the committed P1)
+
+1 GHz grade
+-----------
+
+The plan for the 1 GHz speed grade was reviewed in the same way before its
+build. Its findings and their cover:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The draft scaled the ``eq_*`` and ``det_*`` budgets with the period
+       (400 ps and 500 ps). They are the neighbours' own delays, so the
+       boundary paths would come up 45 ps and 55 ps short at integration
+       with no sign-off able to show it.
+     - serious
+     - Both stay at 445 ps and 555 ps in the grade's limits and constraints.
+     - the ``sdc`` check of ``mlse_1g`` (port budgets at 1000 ps in
+       ``func``), in the early sign-off in CI and in the grade's sign-off
+   * - DR-16
+     - Useful skew and the tree were offered for the tile's one-cycle loops,
+       which start and end on the same registers, and the second loop was
+       not named; it starts about −45 to +7 ps at 1000 ps.
+     - serious
+     - Both loops are named, skew and the tree are off their list, and a
+       trial on the released tile at 1000 ps decides whether the RTL
+       changes first.
+     - run ``loop_trial_1g`` (both loops' slack before and after repair with
+       cells alone, and the SLVT share), and the grade's tile timing at SS
+       with both loops listed (``tile_1g_route``)
+   * - DR-17
+     - The released tile outline leaves room for only 2.6% more cell area
+       at 59%, while the faster clock, upsizing and hold buffers add area.
+     - serious
+     - The top's die, pins and pin order stay. The tile keeps its width and
+       takes the height that holds the grade's cells at 59%, with channels
+       of at most 10 um.
+     - ``make GRADE=1g checks`` (``check-routed-mlse_tile`` and
+       ``check-routed-mlse``: routed utilization and channels)
+   * - DR-18
+     - The tile's port budgets left its port paths hundreds of picoseconds
+       of slack, so its Vt stage slowed them and the top paid (+53.4 ps to
+       +12.2 ps at global route at 900 MHz).
+     - moderate
+     - The grade's tile budgets hold its port paths near their delay after
+       the tree (640 ps in, 750 ps out), and its Vt stage keeps the cells on
+       those paths. The top's worst paths are listed by class.
+     - flat timing in both modes at SS and FF (``make GRADE=1g checks``),
+       and the path classes in the top's run record (``top_1g_route``)
+   * - DR-19
+     - The draft set the top's ``cells`` to 56,000, twice the placed count,
+       which with synthesis allowed 1.5 times that would pass 84,000 cells.
+     - moderate
+     - 30,000 for the top and 44,000 for the tile, as in the released grade.
+     - the ``size`` check of ``mlse_1g`` and ``mlse_tile_1g``

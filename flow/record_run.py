@@ -44,7 +44,7 @@ row = {
 path = "runs/runs.csv"
 new = not os.path.exists(path)
 with open(path, "a", newline="") as handle:
-    writer = csv.DictWriter(handle, fieldnames=columns)
+    writer = csv.DictWriter(handle, fieldnames=columns, lineterminator="\n")
     if new:
         writer.writeheader()
     writer.writerow(row)

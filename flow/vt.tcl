@@ -36,7 +36,7 @@ if {[dict exists $::settings vt_keep_ports] && [setting vt_keep_ports]} {
   if {[llength $inputs] == 0 || [llength $outputs] == 0} {
     error "the Vt port keep-out matches no input or no output"
   }
-  set boundary [concat [all_fanout -from $inputs -only_cells] [all_fanin -to $outputs -only_cells]]
+  set boundary [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to $outputs -flat -only_cells]]
   foreach cell $boundary {
     dict set rejected [get_full_name $cell] 1
   }

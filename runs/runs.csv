@@ -41,3 +41,6 @@ release_run_3,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,a5cef8d
 release_run_3,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,a5cef8d
 release_run_3,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,a5cef8d
 release_run_3,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,a5cef8d
+tile_1g_route_1,mlse_tile,global_route,8.0,0.0,18.1,0,-,3308.7,25226,66c681e+
+tile_1g_route_2,mlse_tile,global_route,-20.3,-35.3,-30.1,0,-,3283.0,24867,66c681e+
+loop_trial_1g,mlse_tile,trial,60.0,0.0,-,-,-,-,25044,66c681e

@@ -121,15 +121,18 @@ pytest, and OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants, the tile through global placement with its checks, and `signoff --early` on both levels |
-| `make tile` | the tile to GDS, closed and after the Vt ECO, with its abstract and timing views |
-| `make top` | the top to GDS, closed and after the Vt ECO, on the tile's views |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants, the tile through global placement with its checks, and `signoff --early` on both levels of both grades |
+| `make tile`, `make top` | the tile, then the top, to GDS, closed and after the Vt ECO, with the tile's abstract and timing views for the top |
 | `make handoff` | the top's GDS and LEF, SS and FF Liberty, both levels' netlists and SPEF, an SDC of each mode with the port delays as numbers, and the pin order, with the pin-order and SDC checks |
-| `make -j 2 signoff` | both levels from a clean checkout, the whole sign-off of each level's closed design and Vt ECO (the ECO under the release bars), then `make checks` (hours) |
-| `make checks` | the project's own checks: scan shift, Vt mix, four-state, flat timing, IR-drop shares, the bench on the assembled final netlists, pin order, hand-off SDC, and the gate-enable mutants against the assertions |
+| `make -j 2 signoff` | both levels of the 900 MHz grade from a clean checkout, the whole sign-off of each level's closed design and Vt ECO (the ECO under the release bars), then `make checks` (hours) |
+| `make -j 2 signoff-1g` | the same for the 1 GHz grade |
+| `make checks` | the project's own checks: scan shift, Vt mix, four-state, flat timing, IR-drop shares, the bench on the assembled final netlists, pin order, hand-off SDC, the gate-enable mutants against the assertions, and routed utilization and channels |
 | `python3 model/gen_cases.py`, `python3 model/gen_tile_cases.py` | regenerate the test vectors of the top and the tile from the model |
 
-`build/` holds every result. It can be a link to a scratch folder.
+Every build command takes `GRADE=900m` (the default) or `GRADE=1g`, for
+example `make tile top GRADE=1g`. The 900 MHz grade builds in `build/` and the
+1 GHz grade in `build/1g/`; sign-off writes to `build/signoff/NAME`. `build/`
+can be a link to a scratch folder.
 
 | folder | contents |
 |---|---|
