@@ -9,13 +9,16 @@ Views
 -----
 
 The views are those of the Vt ECO of each level, which is the design that
-is signed off. Release 1.0 is commit a5cef8d, signed off by run
-``release_run_3``: take the views from a build of that commit (or of a later
-commit of main that changes only the README, doc/ and runs/).
+is signed off. Release 1.0 is the 900 MHz grade at commit a5cef8d, signed
+off by run ``release_run_3``: take its views from a build of that commit.
+The 1 GHz grade is not signed off yet (see the README), so its views are
+for trial integration only.
 
-``make handoff`` builds every view from the repository, the tile first. It
-then checks the pin order and reads the two SDC files back before it lists
-the files. Nothing under ``build/`` is committed.
+``make handoff`` builds every view of the 900 MHz grade from the repository,
+the tile first, and ``make handoff GRADE=1g`` those of the 1 GHz grade under
+``build/1g/``. It then checks the pin order and reads the two SDC files back
+before it lists the files. Both grades have the same die, pins and pin order,
+so either drops into the same place. Nothing under ``build/`` is committed.
 
 ================================ ================================================ ==========================================
 view                             file                                             checked against
@@ -51,8 +54,8 @@ it with the order of the interface document and fails on any difference.
 Clocks and resets
 -----------------
 
-``clk`` runs at 900 MHz in the functional mode and at 100 MHz during scan
-shift. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Both clocks
+``clk`` runs at 900 MHz (or 1 GHz in that grade) in the functional mode and
+at 100 MHz during scan shift. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. Both clocks
 must run while their reset is low, because each reset is taken through a
 two-flop synchronizer and every flop has a synchronous reset or none. Hold
 ``rst_n`` low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4

@@ -235,6 +235,10 @@ Known weaknesses
   analysis.
 - The tile's control survivors are analysed by reading, not proved: neither
   the sign-off proof nor an own check has shown that they change no output.
+- The four-state simulation (``make checks``) runs its bench's clock at
+  1.111 ns in both speed grades. It runs without delays, so the period does
+  not change what it checks (no unknown on a control output after reset), but
+  it is not the 1 GHz grade's clock.
 
 Tile testbench
 --------------

@@ -73,6 +73,17 @@ loops are not restructured: the RTL stays as released, and the 900 MHz grade
 keeps its signed-off design. The grade's tile settings take a setup margin of
 30 ps in repair, which cost 38 cells here.
 
+Two other ways were tried on synthesized and placed netlists of the tile,
+outside the flow, and not kept. A carry-save form of the compare (each pair
+decided by the top bit of the two path metrics' difference plus the two
+branch metrics' difference, modulo 1024) was proven equal to the released
+ACS stage by an equivalence run, but moved only about 20 ps from one loop to
+the other and made the tile about 6% larger. Mapping the ACS stage in ABC as
+a network of its own gave the decision-to-path paths about 38 ps after
+placement at the same area, but was not taken through the tree and routing.
+Both runs also showed that the flow's ABC script gives ABC no delay target,
+so the netlists synthesized for 1111 ps and 1000 ps are the same.
+
 Not checked here: the resized cells were not legalized and the wires not
 routed again, and hold was not timed after the repair. The grade's own tile
 build is the check of all three.

@@ -44,3 +44,8 @@ release_run_3,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,a5cef8d
 tile_1g_route_1,mlse_tile,global_route,8.0,0.0,18.1,0,-,3308.7,25226,66c681e+
 tile_1g_route_2,mlse_tile,global_route,-20.3,-35.3,-30.1,0,-,3283.0,24867,66c681e+
 loop_trial_1g,mlse_tile,trial,60.0,0.0,-,-,-,-,25044,66c681e
+tile_1g_route_3,mlse_tile,final,15.1,0.0,19.0,0,0,3305.0,25172,15f67f2
+top_1g_route,mlse,final,31.5,0.0,17.2,0,0,3573.9,27692,15f67f2
+signoff_1g,mlse_tile,signoff,21.6,0.0,19.8,0,0,3305.0,25172,15f67f2
+signoff_1g,mlse_tile,signoff_vt,15.4,0.0,19.8,0,0,3305.0,25172,15f67f2
+grade_flow_900,mlse_tile,final,25.0,0.0,12.7,0,0,3288.6,25044,3fd4de0

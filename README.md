@@ -1,68 +1,88 @@
 # MLSE detector slice
 
 A noise-predictive MLSE detector for one real dimension of a 60 GBd
-dual-polarization 16QAM receiver, hardened in ASAP7 at 900 MHz. Samples arrive
-eight to a beat, are cut into windows of 256 steps that overlap by the survivor
-depth D = 24, and run through a 4-state trellis with per-survivor order-2 noise
-prediction in eight identical tiles. Decisions and error samples leave in
-stream order, 7.25 payload decisions per cycle. The top, `mlse`, holds the
-feeder, eight SRAMs, the output reorder, the coefficient unit (Levinson solve
-over blocks of 65,536 errors) and a register-ring station; the tile,
-`mlse_tile`, is hardened once and placed eight times.
+dual-polarization 16QAM receiver, hardened in ASAP7 in two speed grades,
+900 MHz and 1 GHz. Samples arrive eight to a beat, are cut into windows of
+256 steps that overlap by the survivor depth D = 24, and run through a 4-state
+trellis with per-survivor order-2 noise prediction in eight identical tiles.
+Decisions and error samples leave in stream order, 7.25 payload decisions per
+cycle, so ten instances carry a dimension at 900 MHz and nine at 1 GHz. The
+top, `mlse`, holds the feeder, eight SRAMs, the output reorder, the
+coefficient unit (Levinson solve over blocks of 65,536 errors) and a
+register-ring station; the tile, `mlse_tile`, is hardened once and placed
+eight times.
 
 ![routed top](runs/release_run_3_top.png)
 
-**Release 1.0 is commit a5cef8d, signed off by run `release_run_3`
-(runs/release_run_3.rst).** From a clean checkout of a5cef8d with an empty
-build folder, one uninterrupted `make tile top NUM_CORES=8` and
+**Release 1.0 is commit a5cef8d, the 900 MHz grade, signed off by run
+`release_run_3` (runs/release_run_3.rst).** From a clean checkout of a5cef8d
+with an empty build folder, one uninterrupted `make tile top NUM_CORES=8` and
 `make -j 2 signoff NUM_CORES=7` rebuilt both levels to GDS, the Vt ECO
 included, in 2 h 59 min; all four designs (the tile and the top, each closed
 and after the Vt ECO, the ECOs under `--release`) gave SIGNOFF PASS, and
 `make checks` passed. `make handoff` then built every hand-off view in the
-same folder. The pending list is empty. Later commits change only the
-README, doc/ and runs/, so a checkout of main builds the same design. The
-flow repeats byte for byte at a fixed thread count: the release run's
-databases, netlists and views are those of the earlier clean build
-`release_run_2`, and its GDS and SPEF differ only in their date stamps.
+same folder. The flow repeats byte for byte at a fixed thread count.
 
-The RTL is frozen at commit f235556, with the outline: die 412.128 × 206.064 um
-(84,925 um²), core 411.264 × 203.904 um (83,858 um²), tiles 40.176 × 144.450 um.
-Since then the RTL has changed only by the gate-rule assertions in the tile's
-control (commits 51efb3e and 66292cc), which synthesis reads without; the tile's
-synthesized netlist is byte-identical.
+Since release 1.0 the flow serves both grades (commit 3fd4de0): the period,
+the tile's port budgets and the outline rules became settings, and the
+constraints read them. For the 900 MHz grade these settings have the released
+values. A clean build of the 900 MHz tile at commit 3fd4de0 gave every
+database, netlist and timing view byte for byte equal to the released flow's
+(run `grade_flow_900`), and only the SPEF's date line differed. The 900 MHz
+top was not rebuilt and the 900 MHz grade was not signed off again at these
+commits; its figures below are those of release 1.0.
+
+**The 1 GHz grade is not signed off.** Its tile passes sign-off, closed and
+after its Vt ECO (the ECO under `--release`), at 1 ns (runs/signoff_1g.rst).
+Its top was built on that tile in the released die and routed at 1000 ps
+with +31.5 ps setup at SS and +17.2 ps hold at FF after its Vt ECO, by the
+flow's own timing (runs/top_1g_route.rst), but its sign-off runs had not
+finished when this commit landed, so `mlse_1g` and `mlse_1g_vt` stand open in
+tb/pending, and so do the project's checks that need the top.
+
+The RTL is frozen at commit f235556 and serves both grades. The 900 MHz
+outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
+40.176 × 144.450 um; the 1 GHz grade keeps that die and its pins, and its
+tiles are 40.176 × 145.800 um (5,857.7 um²). Since the freeze the RTL has
+changed only by the gate-rule assertions in the tile's control (commits
+51efb3e and 66292cc), which synthesis reads without.
 
 ## Targets and results
 
-Every figure below comes from run `release_run_3` (runs/release_run_3.rst):
-the clean build and sign-off of commit a5cef8d, release 1.0, and the
-project's own checks (`make checks`) on the same databases, in the same
-`make signoff`. runs/runs.csv and the records beside it give every run. SRAM
-timing and power rest on the kit's typical-only views, so those paths and the
-drop are estimates.
+The 900 MHz column is release 1.0: run `release_run_3`, the clean build and
+sign-off of commit a5cef8d, with the project's own checks (`make checks`) on
+the same databases. The 1 GHz column comes from commit 15f67f2: the tile's
+figures from its sign-off runs `mlse_tile_1g` and `mlse_tile_1g_vt` (the
+latter under `--release`) and the project's checks on the same databases
+(runs/signoff_1g.rst), and the top's from the flow's own reports of run
+`top_1g_route` (runs/top_1g_route.rst), which sign-off has not judged.
+runs/runs.csv and the records beside it give every run. SRAM timing and
+power rest on the kit's typical-only views, so those paths and the drop are
+estimates.
 
-| target | specification | measured, released design | run |
+| target | specification | 900 MHz, release 1.0 | 1 GHz |
 |---|---|---|---|
-| core clock, tile | 900 MHz at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_3: mlse_tile_vt |
-| core clock, top | 900 MHz at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes | release_run_3: mlse_vt |
-| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes | release_run_3: own check |
-| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 | release_run_3: mlse_vt |
-| bit-exact against the model | every output beat | top: 12 bench runs pass on RTL, on the synthesized and final netlists, and 12 of 12 runs pass on the assembled final netlists of both levels; tile: 7 runs of its own bench on RTL and both netlists | release_run_3: mlse_vt, mlse_tile_vt, own check |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | release_run_3: mlse_vt, mlse_tile_vt |
-| mutants, top draw | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | release_run_3: mlse_vt |
-| mutants, tile draw | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20; the gate-enable survivors are all caught by the gate-rule assertions in an own check | release_run_3: mlse_tile_vt, own check |
-| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed with scan, tree and buffers | release_run_3: mlse_tile_vt |
-| top cells | about 15,000 | 23,195 synthesized, 27,910 placed | release_run_3: mlse_vt |
-| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | release_run_3: own check |
-| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | release_run_3: own check |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile) and +14.7 ps (top), at FF | release_run_3: ECO goals |
-| tile utilization | 59% routed | 59.5% | release_run_3: mlse_tile_vt |
-| channels between tiles | at most 10 um | 9.984 um | release_run_3: top's final database |
-| outline | 84,925 um² top, 5,804 um² tile | 84,925 and 5,803 um² | release_run_3: goals |
-| static IR drop | 3% per rail: top 2%, tile 1% | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | release_run_3: mlse_vt, mlse_tile_vt |
-| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | release_run_3: mlse_vt, mlse_tile_vt |
-| DRC, LVS | clean | clean at both levels (LVS as the command's trace of metal and vias to the cells' pins, since the kit has no LVS deck) | release_run_3: all four runs |
-| slew, capacitance, fanout | Liberty's limits | no violator at either level | release_run_3: all four runs |
-| scan | full, every chain shifts | 6 chains of the top with the tiles' in series, 4 of the tile, each flushed | release_run_3: own check |
+| core clock, tile | the grade's clock at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (mlse_tile_vt) | setup +15.4 ps at SS, hold +19.8 ps at FF, both modes (mlse_tile_1g_vt) |
+| core clock, top | the grade's clock at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes (mlse_vt) | flow: setup +31.5 ps at SS, hold +17.2 ps at FF after the Vt ECO (top_1g_route); not signed off |
+| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (own check) | not run |
+| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | the same RTL and bench; the top's goal not run |
+| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | tile: 7 runs on RTL and both netlists at 1 ns (mlse_tile_1g_vt); the top's runs not done |
+| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | tile 100% and 100% |
+| mutants | 26 of 30, 14 of 20 control | top 26 and 17, tile 27 and 14 | tile 27 and 14 |
+| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed | 23,667 synthesized, 25,172 placed |
+| top cells | about 15,000 | 23,195 synthesized, 27,910 placed | 23,195 synthesized, 27,692 placed |
+| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | tile 18.1% (own check); top 8.1% (own check) |
+| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | tile 77.3% (own check); top 89.4% (own check) |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile), +14.7 ps (top) | tile: every goal met, worst hold +19.8 ps at FF; top not judged |
+| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0284 mW, top 1.076 and 1.049 mW | tile 0.0531 and 0.0449 mW; top 0.0408 and 0.0264 mW in its own cells, beside 1.031 mW in the SRAMs (own check) |
+| tile utilization | 59% routed | 59.5% | 59.2% (own check) |
+| channels between tiles | at most 10 um | 9.984 um | 9.984 um (the same tile pitch) |
+| outline | top 84,925 um²; tile from 59% | 84,925 and 5,803 um² | 84,925 um² (the same die) and 5,857.7 um² |
+| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | tile 0.231% VDD, 0.232% VSS (mlse_tile_1g_vt); top not run |
+| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | tile 12.18 mW; top not run |
+| DRC, LVS | clean | clean at both levels | tile clean; top not run |
+| slew, capacitance, fanout | Liberty's limits | no violator at either level | tile: none |
+| scan | full, every chain shifts | 6 chains of the top, 4 of the tile, each flushed | tile: 4 chains, 2,425 flops flushed (own check) |
 
 ### Closed design and Vt ECO
 
@@ -86,32 +106,63 @@ check (`scripts/vt_mix.py`): on the Vt ECO's databases as part of
 `make checks`, and on the closed databases by hand in the same folder. The
 top's TT leakage includes the SRAMs' 1.03 mW and leaves out the tiles, which are counted at their own level.
 
+At 1 GHz the tile's Vt ECO keeps the 980 cells on its port paths, which the
+top times through the tile's views, and swaps 1,700 others:
+
+| figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
+|---|---|---|---|---|
+| run (commit 15f67f2) | mlse_tile_1g | mlse_tile_1g_vt | top_1g_route (flow) | top_1g_route (flow) |
+| setup at SS | +21.6 ps | +15.4 ps | +31.7 ps | +31.5 ps |
+| hold at FF | +19.8 ps | +19.8 ps | +17.4 ps | +17.2 ps |
+| SLVT, RVT share | 21.4%, 70.6% | 18.1%, 77.3% | 13.6%, 80.3% | 8.1%, 89.4% |
+| TT leakage | 0.0531 mW | 0.0449 mW | 0.0408 mW in its own cells | 0.0264 mW in its own cells |
+| power at the workload | 12.28 mW | 12.18 mW | not run | not run |
+| cells resized | | 1,700 | | 2,523 |
+
 ## Status
 
-Closed: release 1.0 (commit a5cef8d, run release_run_3). That is the
-specification, interface and design review (DR-1 to DR-14, each with its
-test or run), the reference model, the RTL of both levels at full size, the
-top's self-checking bench (12 runs) and the tile's own bench (7 runs), the
-constraints of both modes at both levels, a flow whose stages repeat byte for
-byte at a fixed thread count, both levels through scan, clock tree, routing,
-repair ECO, Vt ECO and GDS with all four designs at SIGNOFF PASS, the Vt ECO
-with its own sign-off against the frozen closed design, the project's own
-checks on the same databases, and the hand-off views (`make handoff`, which
-needs the top's final database). The pending list is empty: no target is
-missed.
+Closed, 900 MHz grade: release 1.0 (commit a5cef8d, run release_run_3). That
+is the specification, interface and design review (DR-1 to DR-14, each with
+its test or run), the reference model, the RTL of both levels at full size,
+the top's self-checking bench (12 runs) and the tile's own bench (7 runs),
+the constraints of both modes at both levels, a flow whose stages repeat byte
+for byte at a fixed thread count, both levels through scan, clock tree,
+routing, repair ECO, Vt ECO and GDS with all four designs at SIGNOFF PASS,
+the Vt ECO with its own sign-off against the frozen closed design, the
+project's own checks on the same databases, and the hand-off views. Open for
+this grade: its top was not rebuilt or signed off again on the grade-aware
+flow of 3fd4de0 and later (the tile was rebuilt and is byte for byte the
+released one, runs/grade_flow_900.rst).
+
+Closed, 1 GHz grade: the lock and the grade as a setting of one flow, with
+its own build folder, settings, design files and sign-off configurations;
+the design review DR-15 to DR-19 (doc/design_review.rst); the loop trial on
+the released tile, which kept the RTL (runs/loop_trial_1g.rst); and the tile,
+closed and after its Vt ECO, at SIGNOFF PASS (the Vt ECO under `--release`),
+with the project's scan, Vt mix and routed-utilization checks on it.
+
+Open, 1 GHz grade, listed in tb/pending: the sign-off of the top, closed and
+after its Vt ECO (`mlse_1g`, `mlse_1g_vt`), and with it the checks that need
+the top's sign-off runs or hand-off views (flat timing, IR shares, the
+assembled bench, pin order and hand-off SDC). The grade's floorplan (the
+tile at 40.176 × 145.800 um in the released die) is ready to be frozen, but
+is not in the grade's limits yet.
 
 Open, none of it a sign-off item: the known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
 the 16-bit status counters never wrap in a short run, gate-level simulation
-has no delays), listed in doc/verification.rst; the limits of the hand-off
-checks (the hand-off SDC is compared with the flow's at SS only, the tile's
-SPEF is read by no hand-off check, the merged GDS has no DRC or LVS beyond
-each level's sign-off run, and the LEF is not compared with the GDS), listed
-in doc/integration.rst. The top's cell count is over the plan's estimate,
+has no delays, and the four-state bench runs its clock at 1.111 ns in both
+grades), listed in doc/verification.rst; the limits of the hand-off checks
+(the hand-off SDC is compared with the flow's at SS only, the tile's SPEF is
+read by no hand-off check, the merged GDS has no DRC or LVS beyond each
+level's sign-off run, and the LEF is not compared with the GDS), listed in
+doc/integration.rst. The top's cell count is over the plan's estimate,
 mostly from the coefficient unit's 24 products, the seed queue, scan and hold
-buffers (see the run records). The top's ECO route always stops once with
-DRT-1231 at the same pin and routes in its second session, which costs about
-25 minutes of each top build.
+buffers (see the run records). The top's ECO route of the 900 MHz grade stopped once with DRT-1231 at
+`u_feeder.u_seeds.entry[11][7]_reg/SI` in every build since the rebuild and
+routed in its second session, about 25 minutes a build; the 1 GHz top's ECO
+routed in one session, and the cause at 900 MHz is not found
+(runs/top_1g_route.rst).
 
 ## Using the repository
 
