@@ -38,8 +38,11 @@ Not run
 -------
 
 Neither level of the 900 MHz grade was signed off again at 3fd4de0 or later.
-A build of the 900 MHz top at 15f67f2 (six threads) was started in the same
-folder, but had not finished when this record was written. The top's
+A build of the 900 MHz top at 15f67f2 at six threads ran in the same folder
+through global route (setup +15.4 ps at SS and hold +6.6 ps at FF there, no
+overflow) and was stopped in detailed routing, to leave the machine to the
+1 GHz grade's sign-off. Its thread count differs from the release's, so its
+databases were not compared. The top's
 flow inputs changed in the same ways as the tile's (the period read from the
 settings by the constraints, and the outline rule that a fixed die, set only
 in the 1 GHz settings, would replace), so its stages are expected to repeat

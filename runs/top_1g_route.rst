@@ -100,3 +100,23 @@ with the same kind of split suggests that the block lies in the particular
 placement around the released flop, not in the ECO's rule itself. The cause
 was not found: the 900 MHz top was not routed again at this commit to study
 it, so the item stays open.
+
+Hand-off views
+--------------
+
+``make GRADE=1g handoff`` built the top's LEF, SS and FF Liberty (one corner
+in each session), the hand-off SDC of both modes and the pin table from the
+final database, and passed its two checks:
+
+::
+
+   pin_order: PASS (181 pins)
+   func   setup  all          31.541     31.541  +0.000  PASS
+   func   hold   all          49.136     49.136  +0.000  PASS
+   shift  setup  all         743.543    743.543  +0.000  PASS
+   shift  hold   all          43.436     43.436  +0.000  PASS
+
+The hand-off SDC of the functional mode carries the grade's period as a
+number (``create_clock -name clk -period 1000``).
+
+.. image:: top_1g_route.png

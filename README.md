@@ -34,11 +34,16 @@ commits; its figures below are those of release 1.0.
 
 **The 1 GHz grade is not signed off.** Its tile passes sign-off, closed and
 after its Vt ECO (the ECO under `--release`), at 1 ns (runs/signoff_1g.rst).
-Its top was built on that tile in the released die and routed at 1000 ps
-with +31.5 ps setup at SS and +17.2 ps hold at FF after its Vt ECO, by the
-flow's own timing (runs/top_1g_route.rst), but its sign-off runs had not
-finished when this commit landed, so `mlse_1g` and `mlse_1g_vt` stand open in
-tb/pending, and so do the project's checks that need the top.
+Its top, built on that tile in the released die, meets 1000 ps: the sign-off
+runs `mlse_1g` and `mlse_1g_vt` passed slack in both modes at SS, TT and FF,
+and every other check that had finished when this commit landed, but for one
+item. The locked top bench's `test=commit` fails at 1 ns, because its traffic
+ends before the CLEAR that it sends over the 100 MHz ring in mid-traffic is
+checked; the stream of that run is bit-exact (0 of 3,973 beats mismatched).
+With that run failing, the bench, gate-level, coverage and mutant checks of
+the top cannot pass, and the Vt ECO cannot pass under `--release`; those
+items stand in tb/pending, since the bench is locked. The top's DRC,
+`levels`, goals and `record` checks were still running at landing.
 
 The RTL is frozen at commit f235556 and serves both grades. The 900 MHz
 outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
@@ -63,7 +68,7 @@ estimates.
 | target | specification | 900 MHz, release 1.0 | 1 GHz |
 |---|---|---|---|
 | core clock, tile | the grade's clock at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (mlse_tile_vt) | setup +15.4 ps at SS, hold +19.8 ps at FF, both modes (mlse_tile_1g_vt) |
-| core clock, top | the grade's clock at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes (mlse_vt) | flow: setup +31.5 ps at SS, hold +17.2 ps at FF after the Vt ECO (top_1g_route); not signed off |
+| core clock, top | the grade's clock at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes (mlse_vt) | setup +31.5 ps at SS, hold +16.3 ps at FF, both modes (mlse_1g_vt, whose slack check passed; not signed off, see the bench item) |
 | flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (own check) | not run |
 | payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | the same RTL and bench; the top's goal not run |
 | bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | tile: 7 runs on RTL and both netlists at 1 ns (mlse_tile_1g_vt); the top's runs not done |
@@ -111,9 +116,9 @@ top times through the tile's views, and swaps 1,700 others:
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| run (commit 15f67f2) | mlse_tile_1g | mlse_tile_1g_vt | top_1g_route (flow) | top_1g_route (flow) |
+| run (commit 15f67f2) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g (timing) | mlse_1g_vt (timing) |
 | setup at SS | +21.6 ps | +15.4 ps | +31.7 ps | +31.5 ps |
-| hold at FF | +19.8 ps | +19.8 ps | +17.4 ps | +17.2 ps |
+| hold at FF | +19.8 ps | +19.8 ps | +14.1 ps | +16.3 ps |
 | SLVT, RVT share | 21.4%, 70.6% | 18.1%, 77.3% | 13.6%, 80.3% | 8.1%, 89.4% |
 | TT leakage | 0.0531 mW | 0.0449 mW | 0.0408 mW in its own cells | 0.0264 mW in its own cells |
 | power at the workload | 12.28 mW | 12.18 mW | not run | not run |
