@@ -16,6 +16,40 @@ mlse,synth_cells,23195
 mlse,throughput_ratio,1
 mlse,timed_endpoints,15618
 mlse,wire_length_um,246544
+mlse_1g,bench_cycles,23849
+mlse_1g,bench_payload_per_cycle,7.25
+mlse_1g,bench_survivor_depth,24
+mlse_1g,cell_area_um2,3573.91
+mlse_1g,core_area_um2,83836.2
+mlse_1g,die_area_um2,84924.7
+mlse_1g,excepted_endpoints,384
+mlse_1g,exceptions,14
+mlse_1g,hold_slack_ns,0.014064
+mlse_1g,max_delays_ns,1
+mlse_1g,period_ns,1
+mlse_1g,power_mw,165.898
+mlse_1g,setup_slack_ns,0.031658
+mlse_1g,synth_cells,23195
+mlse_1g,throughput_ratio,1
+mlse_1g,timed_endpoints,15618
+mlse_1g,wire_length_um,246141
+mlse_1g_vt,bench_cycles,23849
+mlse_1g_vt,bench_payload_per_cycle,7.25
+mlse_1g_vt,bench_survivor_depth,24
+mlse_1g_vt,cell_area_um2,3573.91
+mlse_1g_vt,core_area_um2,83836.2
+mlse_1g_vt,die_area_um2,84924.7
+mlse_1g_vt,excepted_endpoints,384
+mlse_1g_vt,exceptions,14
+mlse_1g_vt,hold_slack_ns,0.016338
+mlse_1g_vt,max_delays_ns,1
+mlse_1g_vt,period_ns,1
+mlse_1g_vt,power_mw,165.75
+mlse_1g_vt,setup_slack_ns,0.031541
+mlse_1g_vt,synth_cells,23195
+mlse_1g_vt,throughput_ratio,1
+mlse_1g_vt,timed_endpoints,15618
+mlse_1g_vt,wire_length_um,246141
 mlse_tile,bench_cycles,12321
 mlse_tile,bench_payload_per_cycle,0.9062
 mlse_tile,bench_result_words_per_cycle,0.1133
