@@ -188,10 +188,17 @@ check-routed-$(1): $(B)/$(1)/final.odb
 	  --odb $$< --settings "$$(strip $$(call grade_settings,$(1)))" --limits signoff/$(1)$(SUFFIX).limits.toml --routed)
 	@tail -1 $(B)/$(1)/logs/check_routed.log
 
+# Nets whose wires end on a pin in a global-route cell without that pin's
+# access point, which the ECO's router cannot take up again (runs/eco_access.rst)
+report-eco-access-$(1): $(B)/$(1)/route.odb
+	$$(call run,$(1),eco_access,BUILD_DIR=$(B)/$(1) ECO_ACCESS_OUTPUT=$(B)/$(1)/reports/eco_access.txt \
+	  $$(OPENROAD) -python -no_init -threads 1 flow/eco_access.py)
+	@tail -1 $(B)/$(1)/logs/eco_access.log
+
 clean-$(1):
 	rm -rf $(B)/$(1)
 
-.PHONY: check-constraints-$(1) check-floorplan-$(1) check-routed-$(1) clean-$(1)
+.PHONY: check-constraints-$(1) check-floorplan-$(1) check-routed-$(1) report-eco-access-$(1) clean-$(1)
 endef
 
 $(eval $(call level,mlse_tile))

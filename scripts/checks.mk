@@ -22,7 +22,7 @@ RELEASED_PERIOD_PS := $(shell awk '$$1 == "period_ps" { value = $$2 } END { prin
   check-four-state check-flat-timing check-flat-timing-routed check-flat-timing-placed check-ir \
   check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants \
   test-checks-bad test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
-  test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad
+  test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad test-eco-access-bad
 
 checks: check-scan-mlse_tile check-scan-mlse check-four-state check-vt-mlse_tile check-vt-mlse check-flat-timing check-ir \
   check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants check-routed-mlse_tile check-routed-mlse
@@ -92,7 +92,7 @@ check-handoff-sdc: $(B)/mlse/handoff/mlse.func.sdc $(B)/mlse/handoff/mlse.shift.
 
 # Each check must fail once on a bad input
 test-checks-bad: test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
-  test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad
+  test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad test-eco-access-bad
 
 test-scan-bad:
 	$(call expect_failure,scan_cut_chain,the chain reaches nothing after first1,\
@@ -167,3 +167,11 @@ test-gate-mutants-bad:
 	$(call expect_failure,gate_mutants_unseen,FAIL: mutant14,\
 	  $(PYTHON) scripts/gate_mutants.py --mutants tests/cases/gate_mutants_bad/mutants.toml \
 	  --build $(CHECK_DIR)/gate_mutants_bad --jobs $(CHECK_JOBS))
+
+# The ECO pin-access report must refuse a database that the router has not
+# routed, which holds no access points to compare with
+test-eco-access-bad: $(RELEASED_BUILD)/mlse_tile/global_route.odb
+	@mkdir -p $(CHECK_DIR)/eco_access_bad
+	$(call expect_failure,eco_access_unrouted,eco_access: the database holds no access points,\
+	  BUILD_DIR=$(CHECK_DIR)/eco_access_bad ECO_ACCESS_INPUT=$< ECO_ACCESS_OUTPUT=$(CHECK_DIR)/eco_access_bad/nets.txt \
+	  $(OPENROAD) -python -no_init -threads 1 flow/eco_access.py)

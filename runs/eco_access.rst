@@ -1,0 +1,153 @@
+DRT-1231 in the top's ECO route: cause and rule
+===============================================
+
+Every build of the 900 MHz top since runs/rebuild_2.rst has stopped in its
+first ECO route with ``DRT-1231 Pin u_feeder.u_seeds.entry[11][7]_reg/SI does
+not have access point``, and routed in a second session started by
+flow/eco_route.sh, about 25 minutes a build. The 1 GHz top did not stop
+(runs/top_1g_route.rst). This record finds the cause on the 900 MHz top
+rebuilt at commit b380376 and tries a rule against it.
+
+The stop, again
+---------------
+
+``make build/mlse/eco.odb NUM_CORES=8`` on the 900 MHz top (route of this
+session's build, the flow of commit b380376) stopped the same way, in the
+router's second search-and-repair pass (``Start 2nd optimization
+iteration``, 80% done), 47 minutes into the stage:
+
+::
+
+   [ERROR DRT-1231] Pin u_feeder.u_seeds.entry\[11\]\[7\]_reg/SI does not have access point
+   ECO route: attempt 1 stopped at u_feeder.u_seeds.entry\[11\]\[7\]_reg/SI; net6324 is left without wires in eco_retry.odb
+
+Where the router raises it
+--------------------------
+
+The detailed router raises DRT-1231 when it builds a worker, a box of
+global-route cells that it routes on its own. In a search-and-repair pass it
+takes up every net with wires in the box, and counts as that net's pins
+those on whose shape one of the net's wire ends or vias stands inside the box.
+For each such pin it takes only the access points that lie inside the box;
+with none, it stops. The first pass of an ECO skips every net that still has
+its wires, so a kept net meets this only when a later pass rips it up to
+repair markers nearby.
+
+The flop and its wire
+---------------------
+
+Read from ``route.odb`` and ``eco_placed.odb`` of the stopped build with
+scripts/pin_probe.py (the flop's pins, the access points that the router
+stored for its master's pins, and the points of each net's wire near the
+flop), in chip coordinates:
+
+::
+
+   inst u_feeder.u_seeds.entry\[11\]\[7\]_reg SDFHx1_ASAP7_75t_R MX bbox 80.352 28.350 81.702 28.620
+   global-route cell lines: x ... 80.370 80.940 81.510 ...
+   pin SE net net3277 wire True        (route.odb)
+   pin SE net net3277 wire False       (eco_placed.odb: other cells on it changed)
+   pin SI net net6324 wire True        (both)
+     SI access points on M2: x 80.847 to 80.937 at y 28.467 and 28.503
+     SI shape on M2: x 80.819 to 80.942 at y 28.494 to 28.512
+     net6324 on M2: 80.937 -> 80.940 (a 3 nm stub), 80.940 -> 81.153, VIA23 at 81.153
+
+The first route joined the scan input at its rightmost access point
+(x = 80.937 um) with a 3 nm stub to x = 80.940 um, a line of the global-route
+grid, where an M2 segment starts that runs right to a via at 81.153 um. The
+pin's M2 shape runs on to 80.942 um, so the segment's end stands on the
+pin's shape. A worker whose box begins at that line holds the segment,
+counts the scan input as a pin of net6324 by that end, and finds every
+access point of it 3 nm outside its box.
+
+Why only in the ECO: in the first route no later pass took net6324 up again
+in such a worker once that wire was there (the route ended with no marker
+and no stop). The ECO takes the wires off the flop's scan-enable net
+(net3277), since other cells on it changed, and reroutes it beside the kept
+scan-input wire. Repairing the markers around that rerouting, a later pass
+ripped up the nets around the flop, net6324 among them, in the worker that
+begins at x = 80.940 um.
+
+How common it is
+----------------
+
+flow/eco_access.py lists, on a routed database, each net whose wire has an
+end or via on one of its own pins in a global-route cell that holds none of
+that pin's access points (a point on a cell line counts for both cells).
+Run on the routed database of each level:
+
+=====================  ==============  =============================================
+level                  nets listed     of them kept by the ECO beside rerouted nets
+=====================  ==============  =============================================
+900 MHz top            5               net6324 (the stop), _00670_
+900 MHz tile           5               _03980_, net1541
+1 GHz tile             9               _00457_, net1866
+1 GHz top              7               _02367_, net3191, net7392
+=====================  ==============  =============================================
+
+All but four are wire ends on a vertical cell line 3 to 9 nm from the access
+point that they came from; the other four end 36 to 108 nm from it, across a
+horizontal line. Every level has nets of this kind beside its ECO's rerouted
+nets, so the others escaped the stop by where the workers' boxes fell, not
+by their geometry. On a global-route database, which has no access points,
+the script fails (``the database holds no access points; was it routed?``).
+
+The rule, tried
+---------------
+
+The rule: the ECO also takes the wires off every net that
+flow/eco_access.py lists, so that the router joins its pins at access
+points again. It was tried on a copy of the same routed 900 MHz top,
+with flow/eco.tcl reading the list before the incremental global route, and
+flow/eco_route.sh unchanged, at six threads:
+
+::
+
+   ECO: 334 instances new, resized or moved, 0 removed, 4790 nets to route again, 4143 of them beside, 2 for pin access
+
+It routed in one session, with no DRT-1231 and no marker left::
+
+   ECO route: attempt 1 on eco_placed.odb
+   ECO router markers: 0
+   attempts 1, drc 0, setup_after_ps 45.8, hold_after_ps 14.4
+
+The build's own ECO of the same database, in two sessions at eight threads,
+ended at setup +45.8 ps and hold +14.7 ps. Both ran beside sign-off runs on
+a loaded machine, so their times are no exact measure: the build's first
+session ran 45 minutes before it stopped and its second 61 more, at eight
+threads; the trial's one session took 73 minutes at six.
+
+The change to flow/eco.tcl that the trial used, placed before the search for
+nets left with a pin less:
+
+::
+
+   set channel [open $build_dir/eco_access.txt]
+   set access_nets 0
+   foreach name [split [read $channel] \n] {
+     if {$name eq ""} {
+       continue
+     }
+     set net [$block findNet $name]
+     if {$net eq "NULL"} {
+       error "ECO: no net $name, which flow/eco_access.py lists"
+     }
+     if {![dict exists $nets $name]} {
+       dict set nets $name $net
+       incr access_nets
+     }
+   }
+   close $channel
+
+with flow/eco_access.py run on ``route.odb`` ahead of flow/eco.tcl in the
+ECO stage, and both files among the stage's inputs.
+
+Not done
+--------
+
+The rule is not in the flow at this commit. Each level of both grades has
+nets that it would reroute, so it changes the ECO, and with it every later
+stage, of both tiles and both tops; the 900 MHz grade, signed off again at
+this commit on the flow of b380376, and the 1 GHz grade would both have to be
+rebuilt and signed off again. Until then the flow keeps the second session
+of flow/eco_route.sh.
