@@ -548,7 +548,11 @@ the 900 MHz tile took 1.03):
    core = 2,960 um² × 1.07 × 1.05 / 0.59 = 5,637 um²
    height = 5,637 um² / 39.312 um + 2 × 1.08 um = 145.55 um, 145.800 um in rows
 
-The feeder strip keeps the height that the taller tiles leave it.
+The feeder strip keeps the height that the taller tiles leave it. With both
+levels of the grade closed in it (run records ``signoff_1g``), the 1 GHz
+floorplan is frozen: the released die, pins and pin order, and tiles of
+40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um with channels of
+9.984 um. A later change of it needs a reason as for the RTL.
 
 The two one-cycle loops of the tile (the recursion and the decision loop)
 start and end on the same registers, so useful skew and the clock tree give

@@ -51,3 +51,7 @@ signoff_1g,mlse_tile,signoff_vt,15.4,0.0,19.8,0,0,3305.0,25172,15f67f2
 grade_flow_900,mlse_tile,final,25.0,0.0,12.7,0,0,3288.6,25044,3fd4de0
 signoff_1g,mlse,signoff,31.7,0.0,14.1,0,0,3573.9,27692,b380376
 signoff_1g,mlse,signoff_vt,31.5,0.0,16.3,0,0,3573.9,27692,b380376
+signoff_900,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,b380376
+signoff_900,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,b380376
+signoff_900,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,b380376
+signoff_900,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,b380376

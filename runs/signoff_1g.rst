@@ -111,7 +111,7 @@ period                            1 ns            1 ns
 setup at SS (ps), func and shift  +31.7, +764.5   +31.5, +743.5
 hold at FF (ps), both modes       +14.1           +16.3
 power at the workload (mW)        165.9           165.7
-of it in the SRAMs (mW)           153.1           153.1
+of it in the tiles and SRAMs (mW) 153.1           153.1
 TT leakage (mW)                   1.076           1.059
 cells, placed                     27,692          27,692
 utilization of the core           65.0%           65.0%

@@ -26,24 +26,26 @@ same folder. The flow repeats byte for byte at a fixed thread count.
 Since release 1.0 the flow serves both grades (commit 3fd4de0): the period,
 the tile's port budgets and the outline rules became settings, and the
 constraints read them. For the 900 MHz grade these settings have the released
-values. A clean build of the 900 MHz tile at commit 3fd4de0 gave every
-database, netlist and timing view byte for byte equal to the released flow's
-(run `grade_flow_900`), and only the SPEF's date line differed. The 900 MHz
-top was not rebuilt and the 900 MHz grade was not signed off again at these
-commits; its figures below are those of release 1.0.
+values. **The 900 MHz grade was rebuilt on that flow and signed off again at
+commit b380376 (run `signoff_900`, runs/signoff_900.rst)**: both levels from
+the same RTL, all four designs at SIGNOFF PASS (the Vt ECOs under
+`--release`), with every recorded figure equal to release 1.0, and
+`make checks` passing. No stage's inputs have changed from b380376 to the
+commit that lands this README; the later commits add records, a report
+target and its script (flow/eco_access.py), which no stage reads.
 
 **The 1 GHz grade is not signed off.** Its tile passes sign-off, closed and
-after its Vt ECO (the ECO under `--release`), at 1 ns (runs/signoff_1g.rst).
-Its top, built on that tile in the released die, meets 1000 ps: the sign-off
-runs `mlse_1g` and `mlse_1g_vt` passed slack in both modes at SS, TT and FF,
-and every other check that had finished when this commit landed, but for one
-item. The locked top bench's `test=commit` fails at 1 ns, because its traffic
-ends before the CLEAR that it sends over the 100 MHz ring in mid-traffic is
-checked; the stream of that run is bit-exact (0 of 3,973 beats mismatched).
-With that run failing, the bench, gate-level, coverage and mutant checks of
-the top cannot pass, and the Vt ECO cannot pass under `--release`; those
-items stand in tb/pending, since the bench is locked. The top's DRC,
-`levels`, goals and `record` checks were still running at landing.
+after its Vt ECO (the ECO under `--release`), at 1 ns. Its top, built on that
+tile in the released die, meets 1000 ps and passes every sign-off check,
+DRC, LVS, IR drop, levels and goals included, but for one run of the locked
+bench (runs/signoff_1g.rst). The top bench's `test=commit` fails at 1 ns,
+because its traffic ends before the CLEAR that it sends over the 100 MHz
+ring in mid-traffic is checked; the stream of that run is bit-exact (0 of
+3,973 beats mismatched). With that run failing, the bench, gate-level,
+coverage and mutant checks of the top are open (`SIGNOFF OPEN`), the Vt ECO
+cannot pass under `--release`, and the project's bench on the assembled
+netlists fails the same run; those items stand in tb/pending, since the
+bench is locked. Every other project check of the grade passes.
 
 The RTL is frozen at commit f235556 and serves both grades. The 900 MHz
 outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
@@ -54,40 +56,42 @@ changed only by the gate-rule assertions in the tile's control (commits
 
 ## Targets and results
 
-The 900 MHz column is release 1.0: run `release_run_3`, the clean build and
-sign-off of commit a5cef8d, with the project's own checks (`make checks`) on
-the same databases. The 1 GHz column comes from commit 15f67f2: the tile's
-figures from its sign-off runs `mlse_tile_1g` and `mlse_tile_1g_vt` (the
-latter under `--release`) and the project's checks on the same databases
-(runs/signoff_1g.rst), and the top's from the flow's own reports of run
-`top_1g_route` (runs/top_1g_route.rst), which sign-off has not judged.
-runs/runs.csv and the records beside it give every run. SRAM timing and
-power rest on the kit's typical-only views, so those paths and the drop are
-estimates.
+The 900 MHz column is run `signoff_900`: the rebuild and sign-off of both
+levels on the flow of commit b380376 (runs/signoff_900.rst), whose figures
+equal release 1.0's (run `release_run_3`, commit a5cef8d). The 1 GHz column
+is run `signoff_1g`: the tile's sign-off runs at commit 15f67f2 and the top's
+at commit b380376, with the project's checks on the same databases
+(runs/signoff_1g.rst). runs/runs.csv and the records beside it give every
+run. SRAM timing and power rest on the kit's typical-only views, so those
+paths and the drop are estimates.
 
-| target | specification | 900 MHz, release 1.0 | 1 GHz |
+| target | specification | 900 MHz | 1 GHz |
 |---|---|---|---|
 | core clock, tile | the grade's clock at SS with OCV | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (mlse_tile_vt) | setup +15.4 ps at SS, hold +19.8 ps at FF, both modes (mlse_tile_1g_vt) |
-| core clock, top | the grade's clock at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes (mlse_vt) | setup +31.5 ps at SS, hold +16.3 ps at FF, both modes (mlse_1g_vt, whose slack check passed; not signed off, see the bench item) |
-| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (own check) | not run |
-| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | the same RTL and bench; the top's goal not run |
-| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | tile: 7 runs on RTL and both netlists at 1 ns (mlse_tile_1g_vt); the top's runs not done |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | tile 100% and 100% |
-| mutants | 26 of 30, 14 of 20 control | top 26 and 17, tile 27 and 14 | tile 27 and 14 |
+| core clock, top | the grade's clock at SS with OCV | setup +44.9 ps at SS, hold +14.7 ps at FF, both modes (mlse_vt) | setup +31.5 ps at SS, hold +16.3 ps at FF, both modes (mlse_1g_vt; its slack checks pass, the run is open for the bench item) |
+| flat timing across the levels | met in both modes | setup +25.0 ps at SS, hold +12.7 ps at FF, both modes (own check) | setup +15.3 ps at SS, hold +10.7 ps at FF, both modes (own check) |
+| payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | 7.25 per cycle, goal throughput_ratio 1.0 (mlse_1g_vt) |
+| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | tile: 7 runs on RTL and both netlists; top: 11 of 12 runs on RTL, both netlists and the assembled netlists, the 12th (`test=commit`) bit-exact but failing its CLEAR check (open) |
+| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | tile 100% and 100%; top not measured (open, needs every bench run to pass) |
+| mutants | 26 of 30, 14 of 20 control | top 26 and 17, tile 27 and 14 | tile 27 and 14; top not judged (open, as coverage) |
 | tile cells | about 22,000 | 23,667 synthesized, 25,044 placed | 23,667 synthesized, 25,172 placed |
 | top cells | about 15,000 | 23,195 synthesized, 27,910 placed | 23,195 synthesized, 27,692 placed |
-| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | tile 18.1% (own check); top 8.1% (own check) |
-| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | tile 77.3% (own check); top 89.4% (own check) |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile), +14.7 ps (top) | tile: every goal met, worst hold +19.8 ps at FF; top not judged |
-| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0284 mW, top 1.076 and 1.049 mW | tile 0.0531 and 0.0449 mW; top 0.0408 and 0.0264 mW in its own cells, beside 1.031 mW in the SRAMs (own check) |
+| SLVT share | at most 32% at each level | tile 11.3%, top 4.8% | tile 18.1%, top 8.1% |
+| RVT share | at least 30% at each level | tile 86.6%, top 93.6% | tile 77.3%, top 89.4% |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile), +14.7 ps (top) | every goal met at both levels; worst hold +19.8 ps (tile), +16.3 ps (top) |
+| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0284 mW, top 1.076 and 1.049 mW | tile 0.0531 and 0.0449 mW, top 1.076 and 1.059 mW |
 | tile utilization | 59% routed | 59.5% | 59.2% (own check) |
 | channels between tiles | at most 10 um | 9.984 um | 9.984 um (the same tile pitch) |
 | outline | top 84,925 um²; tile from 59% | 84,925 and 5,803 um² | 84,925 um² (the same die) and 5,857.7 um² |
-| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | tile 0.231% VDD, 0.232% VSS (mlse_tile_1g_vt); top not run |
-| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | tile 12.18 mW; top not run |
-| DRC, LVS | clean | clean at both levels | tile clean; top not run |
-| slew, capacitance, fanout | Liberty's limits | no violator at either level | tile: none |
-| scan | full, every chain shifts | 6 chains of the top, 4 of the tile, each flushed | tile: 4 chains, 2,425 flops flushed (own check) |
+| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.49% + 0.21%, VSS 1.79% + 0.19% | VDD 1.648% + 0.231%, VSS 1.978% + 0.232% |
+| power at the workload | reported | top 147.2 mW, of it 8 × 10.70 mW in the tiles | top 165.7 mW, of it 8 × 12.18 mW in the tiles |
+| DRC, LVS | clean | clean at both levels | clean at both levels |
+| slew, capacitance, fanout | Liberty's limits | no violator at either level | no violator at either level |
+| scan | full, every chain shifts | 6 chains of the top, 4 of the tile, each flushed | 6 chains of the top (22,496 flops), 4 of the tile (2,425), each flushed |
+
+The SLVT and RVT shares come from the project's Vt mix check on the Vt ECO's
+databases; the top's TT leakage includes the SRAMs' 1.03 mW and leaves out
+the tiles, which are counted at their own level.
 
 ### Closed design and Vt ECO
 
@@ -97,7 +101,7 @@ cell moved, added or removed and no wire changed.
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| run (release_run_3) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
+| run (release_run_3, and signoff_900 equal) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
 | setup at SS | +49.5 ps | +25.0 ps | +45.8 ps | +44.9 ps |
 | hold at FF | +12.7 ps | +12.7 ps | +14.7 ps | +14.7 ps |
 | SLVT, RVT share | 21.0%, 71.9% | 11.3%, 86.6% | 13.4%, 80.2% | 4.8%, 93.6% |
@@ -116,42 +120,60 @@ top times through the tile's views, and swaps 1,700 others:
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| run (commit 15f67f2) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g (timing) | mlse_1g_vt (timing) |
+| run (signoff_1g) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g (open) | mlse_1g_vt (open) |
 | setup at SS | +21.6 ps | +15.4 ps | +31.7 ps | +31.5 ps |
 | hold at FF | +19.8 ps | +19.8 ps | +14.1 ps | +16.3 ps |
 | SLVT, RVT share | 21.4%, 70.6% | 18.1%, 77.3% | 13.6%, 80.3% | 8.1%, 89.4% |
-| TT leakage | 0.0531 mW | 0.0449 mW | 0.0408 mW in its own cells | 0.0264 mW in its own cells |
-| power at the workload | 12.28 mW | 12.18 mW | not run | not run |
+| TT leakage | 0.0531 mW | 0.0449 mW | 1.076 mW | 1.059 mW |
+| of it in the top's own cells | | | 0.0408 mW | 0.0264 mW |
+| power at the workload | 12.28 mW | 12.18 mW | 165.9 mW | 165.7 mW |
 | cells resized | | 1,700 | | 2,523 |
 
 ## Status
 
-Closed, 900 MHz grade: release 1.0 (commit a5cef8d, run release_run_3). That
-is the specification, interface and design review (DR-1 to DR-14, each with
-its test or run), the reference model, the RTL of both levels at full size,
-the top's self-checking bench (12 runs) and the tile's own bench (7 runs),
-the constraints of both modes at both levels, a flow whose stages repeat byte
-for byte at a fixed thread count, both levels through scan, clock tree,
-routing, repair ECO, Vt ECO and GDS with all four designs at SIGNOFF PASS,
-the Vt ECO with its own sign-off against the frozen closed design, the
-project's own checks on the same databases, and the hand-off views. Open for
-this grade: its top was not rebuilt or signed off again on the grade-aware
-flow of 3fd4de0 and later (the tile was rebuilt and is byte for byte the
-released one, runs/grade_flow_900.rst).
+Closed, 900 MHz grade: release 1.0 (commit a5cef8d, run release_run_3),
+signed off again on the grade-aware flow at commit b380376 (run
+signoff_900). That is the specification, interface and design review (DR-1
+to DR-14, each with its test or run), the reference model, the RTL of both
+levels at full size, the top's self-checking bench (12 runs) and the tile's
+own bench (7 runs), the constraints of both modes at both levels, a flow
+whose stages repeat byte for byte at a fixed thread count, both levels
+through scan, clock tree, routing, repair ECO, Vt ECO and GDS with all four
+designs at SIGNOFF PASS, the Vt ECO with its own sign-off against the frozen
+closed design, the project's own checks on the same databases, and the
+hand-off views.
 
 Closed, 1 GHz grade: the lock and the grade as a setting of one flow, with
 its own build folder, settings, design files and sign-off configurations;
 the design review DR-15 to DR-19 (doc/design_review.rst); the loop trial on
-the released tile, which kept the RTL (runs/loop_trial_1g.rst); and the tile,
-closed and after its Vt ECO, at SIGNOFF PASS (the Vt ECO under `--release`),
-with the project's scan, Vt mix and routed-utilization checks on it.
+the released tile, which kept the RTL (runs/loop_trial_1g.rst); the tile,
+closed and after its Vt ECO, at SIGNOFF PASS (the Vt ECO under `--release`);
+the top, closed and after its Vt ECO, passing every sign-off check but the
+bench item below; the hand-off views (`make GRADE=1g handoff`); and the
+project's checks but the assembled bench. The grade's floorplan is frozen:
+the released die of 412.128 × 206.064 um with its pins and pin order, and
+tiles of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with
+channels of 9.984 um. It is not in the grade's locked limits yet.
 
-Open, 1 GHz grade, listed in tb/pending: the sign-off of the top, closed and
-after its Vt ECO (`mlse_1g`, `mlse_1g_vt`), and with it the checks that need
-the top's sign-off runs or hand-off views (flat timing, IR shares, the
-assembled bench, pin order and hand-off SDC). The grade's floorplan (the
-tile at 40.176 × 145.800 um in the released die) is ready to be frozen, but
-is not in the grade's limits yet.
+Open, 1 GHz grade, listed in tb/pending: the locked top bench's
+`test=commit` run, which fails at 1 ns for the bench's own pacing (its
+traffic ends before the CLEAR that it sends over the 100 MHz ring is
+checked), and with it the top's bench, gate-level, coverage and mutant
+checks in `mlse_1g` and `mlse_1g_vt` and the project's assembled bench
+(`gate_assembled_1g`); the `--release` run of `mlse_1g_vt` was therefore not
+made. The bench is locked, so it was not changed.
+
+Open, both grades: the top's ECO route of the 900 MHz grade stops once with
+DRT-1231 at `u_feeder.u_seeds.entry[11][7]_reg/SI` in every build and routes
+in a second session, about an hour a build on a loaded machine. The cause is
+found (runs/eco_access.rst): the kept scan-input wire ends on a global-route
+cell line 3 nm from its pin's access point, and the ECO's reroute of the
+flop's scan-enable net makes a later pass take it up in the worker whose box
+begins at that line. Taking the wires of such nets up in the ECO
+(flow/eco_access.py lists 5 to 9 per level) routed the 900 MHz top's ECO in
+one session on a copy; the rule is not in the flow yet, since it changes the
+ECO of every level of both grades, which would then be rebuilt and signed
+off again.
 
 Open, none of it a sign-off item: the known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
@@ -163,11 +185,7 @@ read by no hand-off check, the merged GDS has no DRC or LVS beyond each
 level's sign-off run, and the LEF is not compared with the GDS), listed in
 doc/integration.rst. The top's cell count is over the plan's estimate,
 mostly from the coefficient unit's 24 products, the seed queue, scan and hold
-buffers (see the run records). The top's ECO route of the 900 MHz grade stopped once with DRT-1231 at
-`u_feeder.u_seeds.entry[11][7]_reg/SI` in every build since the rebuild and
-routed in its second session, about 25 minutes a build; the 1 GHz top's ECO
-routed in one session, and the cause at 900 MHz is not found
-(runs/top_1g_route.rst).
+buffers (see the run records).
 
 ## Using the repository
 
@@ -183,6 +201,7 @@ pytest, and OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
 | `make -j 2 signoff` | both levels of the 900 MHz grade from a clean checkout, the whole sign-off of each level's closed design and Vt ECO (the ECO under the release bars), then `make checks` (hours) |
 | `make -j 2 signoff-1g` | the same for the 1 GHz grade |
 | `make checks` | the project's own checks: scan shift, Vt mix, four-state, flat timing, IR-drop shares, the bench on the assembled final netlists, pin order, hand-off SDC, the gate-enable mutants against the assertions, and routed utilization and channels |
+| `make report-eco-access-LEVEL` | the nets of a routed level whose wires end on a pin in a global-route cell without that pin's access point (runs/eco_access.rst) |
 | `python3 model/gen_cases.py`, `python3 model/gen_tile_cases.py` | regenerate the test vectors of the top and the tile from the model |
 
 Every build command takes `GRADE=900m` (the default) or `GRADE=1g`, for
