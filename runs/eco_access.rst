@@ -11,8 +11,9 @@ rebuilt at commit b380376 and tries a rule against it.
 The stop, again
 ---------------
 
-``make build/mlse/eco.odb NUM_CORES=8`` on the 900 MHz top (route of this
-session's build, the flow of commit b380376) stopped the same way, in the
+``make build/mlse/eco.odb NUM_CORES=8`` on the routed 900 MHz top of its
+rebuild on the flow of commit b380376 (runs/signoff_900.rst) stopped the
+same way, in the
 router's second search-and-repair pass (``Start 2nd optimization
 iteration``, 80% done), 47 minutes into the stage:
 
@@ -151,3 +152,14 @@ stage, of both tiles and both tops; the 900 MHz grade, signed off again at
 this commit on the flow of b380376, and the 1 GHz grade would both have to be
 rebuilt and signed off again. Until then the flow keeps the second session
 of flow/eco_route.sh.
+
+A rebuild of the 900 MHz grade with the rule in the ECO stage (flow/eco.tcl
+as above, flow/eco_access.py run ahead of it) was started in a build folder
+of its own from the databases of runs/signoff_900.rst, at eight threads. Its
+tile's ECO took up 3 nets for pin access beside the 1,874 of the released
+ECO and routed in one session with no marker, at the same slack (+49.5 ps
+setup, +12.7 ps hold); its Vt stage then swapped 3,580 cells to +33.0 ps
+(3,696 to +25.0 ps in release 1.0). With the new tile views the top's
+floorplan ran again and came out unchanged, so its placement stood, and its
+clock tree and every later stage ran again; it was in its detailed route
+when this commit landed, and was neither finished nor signed off.

@@ -55,3 +55,4 @@ signoff_900,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,b380376
 signoff_900,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,b380376
 signoff_900,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,b380376
 signoff_900,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,b380376
+eco_access_trial,mlse,eco,45.8,0.0,14.4,-,0,-,-,da03044+
