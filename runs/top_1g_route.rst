@@ -99,7 +99,7 @@ access point for the kept pin. That the 1 GHz top routes in one session
 with the same kind of split suggests that the block lies in the particular
 placement around the released flop, not in the ECO's rule itself. The cause
 was not found: the 900 MHz top was not routed again at this commit to study
-it, so the item stays open.
+it, so the item stays open. (A later rebuild found it: runs/eco_access.rst.)
 
 Hand-off views
 --------------
