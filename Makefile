@@ -118,13 +118,15 @@ $(B)/$(1)/route.odb: $(B)/$(1)/stamps/route
 	$$(call run,$(1),route,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/route.tcl)
 
 # ECO on the routed level: slew and hold repair on the extracted wires, and
-# the touched nets routed again in sessions of their own (flow/eco_route.sh)
+# the touched nets routed again in sessions of their own (flow/eco_route.sh),
+# with the nets that flow/eco_access.py lists taken up too
 $(B)/$(1)/stamps/eco: $(B)/$(1)/route.odb constraints/$(1).func.sdc flow/eco.tcl flow/extract.tcl \
-  flow/eco_route.tcl flow/eco_route.sh \
+  flow/eco_access.py flow/eco_route.tcl flow/eco_route.sh \
   $(CORNER_COMMON) $(STAGE_COMMON) $$(call grade_settings,$(1)) $$(BLOCK_VIEWS_$(1)) FORCE | $(B)/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $(B)/$(1)/eco.odb: $(B)/$(1)/stamps/eco
 	$$(call run,$(1),eco,$$($(1)_ENV) EXTRACT_STAGE=route $$(OPENROAD) -no_init -exit flow/extract.tcl && \
+	  $$($(1)_ENV) $$(OPENROAD) -python -no_init -threads 1 flow/eco_access.py && \
 	  $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl && \
 	  $$($(1)_ENV) flow/eco_route.sh $$(OPENROAD))
 

@@ -125,6 +125,27 @@ foreach name $changed {
   }
 }
 
+# Take up the nets whose wires end on one of their pins in a global-route cell
+# that holds none of that pin's access points (flow/eco_access.py lists them
+# from the routed database): the router's search-and-repair passes cannot
+# take such a net up again, and stop with DRT-1231
+set channel [open $build_dir/eco_access.txt]
+set access_nets 0
+foreach name [split [read $channel] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name, which flow/eco_access.py lists"
+  }
+  if {![dict exists $nets $name]} {
+    dict set nets $name $net
+    incr access_nets
+  }
+}
+close $channel
+
 # A removed buffer leaves its driver's and loads' net with a pin less
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -137,8 +158,8 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts [format "ECO: %d instances new, resized or moved, %d removed, %d nets to route again, %d of them beside" \
-  [llength $changed] $removed [dict size $nets] $neighbours]
+puts [format "ECO: %d instances new, resized or moved, %d removed, %d nets to route again, %d of them beside, %d for pin access" \
+  [llength $changed] $removed [dict size $nets] $neighbours $access_nets]
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 write_stage eco_placed
@@ -148,6 +169,7 @@ set channel [open $build_dir/eco_placed.txt w]
 puts $channel "changed [llength $changed]"
 puts $channel "removed $removed"
 puts $channel "rerouted [dict size $nets]"
+puts $channel "rerouted_for_access $access_nets"
 puts $channel [format "setup_before_ps %.1f" [dict get $before setup_ps]]
 puts $channel [format "hold_before_ps %.1f" [dict get $before hold_ps]]
 close $channel

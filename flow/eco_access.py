@@ -14,13 +14,12 @@
 # route no later pass took that net up again there; in the ECO one did, once
 # the flop's scan-enable net was rerouted beside it.
 #
-# This script lists each net whose wire has such an end. Taking up those
-# nets' wires in the ECO too, so that the router joins their pins at access
-# points again, routed the 900 MHz top's ECO in one session; that rule is not
-# in the ECO stage yet, since it changes every level's ECO
-# (runs/eco_access.rst). It reads the routed database and the access points
-# that the router stored in it, and fails when a connected pin's master pin
-# has no stored access point, since the rule cannot be judged for it.
+# This script lists each net whose wire has such an end, and the ECO stage
+# takes up those nets' wires too (flow/eco.tcl), so that the router joins
+# their pins at access points again. It reads the routed database and the
+# access points that the router stored in it, and fails when a connected
+# pin's master pin has no stored access point, since the rule cannot be
+# judged for it.
 #
 # Usage: openroad -python flow/eco_access.py  (BUILD_DIR in the environment,
 # ECO_ACCESS_INPUT and ECO_ACCESS_OUTPUT optional; writes one net a line)
