@@ -143,23 +143,27 @@ nets left with a pin less:
 with flow/eco_access.py run on ``route.odb`` ahead of flow/eco.tcl in the
 ECO stage, and both files among the stage's inputs.
 
-Not done
---------
+In the flow
+-----------
 
-The rule is not in the flow at this commit. Each level of both grades has
-nets that it would reroute, so it changes the ECO, and with it every later
-stage, of both tiles and both tops; the 900 MHz grade, signed off again at
-this commit on the flow of b380376, and the 1 GHz grade would both have to be
-rebuilt and signed off again. Until then the flow keeps the second session
-of flow/eco_route.sh.
+Commit 95d3272 puts the rule in the ECO stage of every level: flow/eco_access.py
+runs on ``route.odb`` ahead of flow/eco.tcl, which reads its list as above,
+and both files are inputs of the stage. Both grades were then built from an
+empty folder at that commit (run ``release_run_4``, runs/release_run_4.rst).
+Each of the four ECOs routed in its first session,
+with no DRT-1231 and no marker:
 
-A rebuild of the 900 MHz grade with the rule in the ECO stage (flow/eco.tcl
-as above, flow/eco_access.py run ahead of it) was started in a build folder
-of its own from the databases of runs/signoff_900.rst, at eight threads. Its
-tile's ECO took up 3 nets for pin access beside the 1,874 of the released
-ECO and routed in one session with no marker, at the same slack (+49.5 ps
-setup, +12.7 ps hold); its Vt stage then swapped 3,580 cells to +33.0 ps
-(3,696 to +25.0 ps in release 1.0). With the new tile views the top's
-floorplan ran again and came out unchanged, so its placement stood, and its
-clock tree and every later stage ran again; it was in its detailed route
-when this commit landed, and was neither finished nor signed off.
+========================== ============ ============ ============ ============
+ECO of                     900 MHz tile 900 MHz top  1 GHz tile   1 GHz top
+========================== ============ ============ ============ ============
+nets that the script lists 5            6            9            10
+of them not already taken  3            4            6            4
+cells new, resized, moved  98           235          101          285
+nets routed again          1,877        3,576        1,750        4,318
+route sessions             1            1            1            1
+========================== ============ ============ ============ ============
+
+The 900 MHz tile's ECO is byte for byte that of the rebuild above. The tops'
+ECOs are not comparable with earlier builds, because the new tile views
+changed the tops' placement (runs/release_run_4.rst). flow/eco_route.sh
+still starts a second session if the router stops, and none was needed.

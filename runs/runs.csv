@@ -56,3 +56,9 @@ signoff_900,mlse_tile,signoff_vt,25.0,0.0,12.7,0,0,3288.6,25044,b380376
 signoff_900,mlse,signoff,45.8,0.0,14.7,0,0,3590.2,27910,b380376
 signoff_900,mlse,signoff_vt,44.9,0.0,14.7,0,0,3590.2,27910,b380376
 eco_access_trial,mlse,eco,45.8,0.0,14.4,-,0,-,-,da03044+
+release_run_4,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,95d3272
+release_run_4,mlse_tile,signoff_vt,33.0,0.0,12.7,0,0,3288.6,25044,95d3272
+release_run_4,mlse,signoff,35.8,0.0,15.8,0,0,3603.9,28100,95d3272
+release_run_4,mlse,signoff_vt,25.4,0.0,15.8,0,0,3603.9,28100,95d3272
+release_run_4,mlse_tile_1g,signoff,21.7,0.0,19.8,0,0,3305.0,25172,95d3272
+release_run_4,mlse_tile_1g,signoff_vt,21.4,0.0,19.8,0,0,3305.0,25172,95d3272

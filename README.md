@@ -14,6 +14,8 @@ eight times.
 
 ![routed top](runs/release_run_3_top.png)
 
+The tops of run release_run_4 at 95d3272: runs/release_run_4_top.png (900 MHz) and runs/release_run_4_top_1g.png (1 GHz).
+
 **Release 1.0 is commit a5cef8d, the 900 MHz grade, signed off by run
 `release_run_3` (runs/release_run_3.rst).** From a clean checkout of a5cef8d
 with an empty build folder, one uninterrupted `make tile top NUM_CORES=8` and
@@ -33,6 +35,17 @@ the same RTL, all four designs at SIGNOFF PASS (the Vt ECOs under
 `make checks` passing. No stage's inputs have changed from b380376 to the
 commit that lands this README; the later commits add records, a report
 target and its script (flow/eco_access.py), which no stage reads.
+
+**Release 1.1 is not declared.** Commit 95d3272 puts the pin-access rule
+in every ECO stage, and its clean build of both grades (run
+`release_run_4`, runs/release_run_4.rst) routed all four ECOs in one
+session with no DRT-1231: the top's second route session is gone. In that
+run the six sign-off runs of the 900 MHz grade and the 1 GHz tile gave
+SIGNOFF PASS (the Vt ECOs under `--release`), but the 900 MHz grade's
+`make checks` fails flat timing across the levels by 5.6 ps (func, SS,
+`u_tile7/p2[9]_reg` to `scan_out[0]`), since the top's placement changed
+with the new tile views; the 1 GHz grade's checks and hand-off were not run
+in that session. The figures below stay those of the runs they name.
 
 **The 1 GHz grade is not signed off.** Its tile passes sign-off, closed and
 after its Vt ECO (the ECO under `--release`), at 1 ns. Its top, built on that
@@ -163,17 +176,18 @@ checks in `mlse_1g` and `mlse_1g_vt` and the project's assembled bench
 (`gate_assembled_1g`); the `--release` run of `mlse_1g_vt` was therefore not
 made. The bench is locked, so it was not changed.
 
-Open, both grades: the top's ECO route of the 900 MHz grade stops once with
-DRT-1231 at `u_feeder.u_seeds.entry[11][7]_reg/SI` in every build and routes
-in a second session, about an hour a build on a loaded machine. The cause is
-found (runs/eco_access.rst): the kept scan-input wire ends on a global-route
-cell line 3 nm from its pin's access point, and the ECO's reroute of the
-flop's scan-enable net makes a later pass take it up in the worker whose box
-begins at that line. Taking the wires of such nets up in the ECO
-(flow/eco_access.py lists 5 to 9 per level) routed the 900 MHz top's ECO in
-one session on a copy; the rule is not in the flow yet, since it changes the
-ECO of every level of both grades, which would then be rebuilt and signed
-off again.
+Open, 900 MHz grade at 95d3272 (run release_run_4): flat timing across
+the levels fails by 5.6 ps in `func` at SS on the path from `u_tile7/p2[9]_reg`
+to `scan_out[0]`; the 900 MHz tile's Vt ECO does not keep its port-path
+cells, as the 1 GHz grade's does (DR-18). Release 1.0 (a5cef8d) stays the
+released design.
+
+Closed, both grades: the ECO route's DRT-1231 stop at
+`u_feeder.u_seeds.entry[11][7]_reg/SI`. The cause (runs/eco_access.rst) is
+a kept scan-input wire ending on a global-route cell line 3 nm from its
+pin's access point; flow/eco_access.py lists such nets and the ECO takes
+their wires up, and in run release_run_4 every ECO of both grades routed in
+one session.
 
 Open, none of it a sign-off item: the known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
