@@ -32,9 +32,10 @@ values. **The 900 MHz grade was rebuilt on that flow and signed off again at
 commit b380376 (run `signoff_900`, runs/signoff_900.rst)**: both levels from
 the same RTL, all four designs at SIGNOFF PASS (the Vt ECOs under
 `--release`), with every recorded figure equal to release 1.0, and
-`make checks` passing. No stage's inputs have changed from b380376 to the
-commit that lands this README; the later commits add records, a report
-target and its script (flow/eco_access.py), which no stage reads.
+`make checks` passing. Commit 95d3272 changed the ECO stage (the pin-access
+rule), so the figures of b380376 are not those of this commit; the figures
+of this commit's flow are in run release_run_4. This README's figures come
+from the commits that each run names.
 
 **Release 1.1 is not declared.** Commit 95d3272 puts the pin-access rule
 in every ECO stage, and its clean build of both grades (run
