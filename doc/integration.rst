@@ -105,7 +105,9 @@ Scan
 ----
 
 Scan is full and muxed. There are six chains: chains 0 to 3 run in series
-through the eight tiles, west to east, chain 4 holds the top's own ``clk``
+through the eight tiles, east along the even tiles and back west along the
+odd ones (``u_tile0``, 2, 4, 6, 7, 5, 3, 1), so that both ends of each chain
+lie near the west edge's scan ports; chain 4 holds the top's own ``clk``
 flops and chain 5 the ``ring_clk`` flops. Shift with ``scan_en`` high at
 100 MHz on both clocks. The SRAM chip enables are held off while ``scan_en`` is
 high, so shift never writes the buffers. The scan flops have only an inverting

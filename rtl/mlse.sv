@@ -108,8 +108,8 @@ module mlse (
     .res_valid  (res_valid[1]),
     .res_word   (res_word[1]),
     .scan_en    (scan_en),
-    .scan_in    (chain[1]),
-    .scan_out   (chain[2])
+    .scan_in    (chain[7]),
+    .scan_out   (chain[8])
   );
 
   mlse_tile u_tile2 (
@@ -125,8 +125,8 @@ module mlse (
     .res_valid  (res_valid[2]),
     .res_word   (res_word[2]),
     .scan_en    (scan_en),
-    .scan_in    (chain[2]),
-    .scan_out   (chain[3])
+    .scan_in    (chain[1]),
+    .scan_out   (chain[2])
   );
 
   mlse_tile u_tile3 (
@@ -142,8 +142,8 @@ module mlse (
     .res_valid  (res_valid[3]),
     .res_word   (res_word[3]),
     .scan_en    (scan_en),
-    .scan_in    (chain[3]),
-    .scan_out   (chain[4])
+    .scan_in    (chain[6]),
+    .scan_out   (chain[7])
   );
 
   mlse_tile u_tile4 (
@@ -159,8 +159,8 @@ module mlse (
     .res_valid  (res_valid[4]),
     .res_word   (res_word[4]),
     .scan_en    (scan_en),
-    .scan_in    (chain[4]),
-    .scan_out   (chain[5])
+    .scan_in    (chain[2]),
+    .scan_out   (chain[3])
   );
 
   mlse_tile u_tile5 (
@@ -193,8 +193,8 @@ module mlse (
     .res_valid  (res_valid[6]),
     .res_word   (res_word[6]),
     .scan_en    (scan_en),
-    .scan_in    (chain[6]),
-    .scan_out   (chain[7])
+    .scan_in    (chain[3]),
+    .scan_out   (chain[4])
   );
 
   mlse_tile u_tile7 (
@@ -210,8 +210,8 @@ module mlse (
     .res_valid  (res_valid[7]),
     .res_word   (res_word[7]),
     .scan_en    (scan_en),
-    .scan_in    (chain[7]),
-    .scan_out   (chain[8])
+    .scan_in    (chain[4]),
+    .scan_out   (chain[5])
   );
 
   mlse_reorder u_reorder (
@@ -257,9 +257,11 @@ module mlse (
     .status_word    (status_word)
   );
 
-  // Pass scan chains 0 to 3 through the tiles west to east. Chains 4 and 5
-  // belong to the top's flops and are stitched by the flow, so they are tied
-  // off here.
+  // Pass scan chains 0 to 3 through the tiles east along the even tiles and
+  // back west along the odd ones (0, 2, 4, 6, 7, 5, 3, 1), so that both ends
+  // of each chain lie beside the scan ports on the west edge and no tile-to-
+  // port wire crosses the die. Chains 4 and 5 belong to the top's flops and
+  // are stitched by the flow, so they are tied off here.
   assign chain[0] = scan_in[3:0];
   assign scan_out = {2'b00, chain[8]};
 
