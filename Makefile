@@ -117,18 +117,16 @@ $(B)/$(1)/stamps/route: $(B)/$(1)/global_route.odb flow/route.tcl $(STAGE_COMMON
 $(B)/$(1)/route.odb: $(B)/$(1)/stamps/route
 	$$(call run,$(1),route,$$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/route.tcl)
 
-# ECO on the routed level: slew and hold repair on the extracted wires, and
-# the touched nets routed again in sessions of their own (flow/eco_route.sh),
-# with the nets that flow/eco_access.py lists taken up too
-$(B)/$(1)/stamps/eco: $(B)/$(1)/route.odb constraints/$(1).func.sdc flow/eco.tcl flow/extract.tcl \
+# ECO on the routed level, in passes until hold is met (flow/eco_stage.sh):
+# slew and hold repair on the extracted wires, and the touched nets routed
+# again in sessions of their own (flow/eco_route.sh), with the nets that
+# flow/eco_access.py lists taken up too
+$(B)/$(1)/stamps/eco: $(B)/$(1)/route.odb constraints/$(1).func.sdc flow/eco_stage.sh flow/eco.tcl flow/extract.tcl \
   flow/eco_access.py flow/eco_route.tcl flow/eco_route.sh \
   $(CORNER_COMMON) $(STAGE_COMMON) $$(call grade_settings,$(1)) $$(BLOCK_VIEWS_$(1)) FORCE | $(B)/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $(B)/$(1)/eco.odb: $(B)/$(1)/stamps/eco
-	$$(call run,$(1),eco,$$($(1)_ENV) EXTRACT_STAGE=route $$(OPENROAD) -no_init -exit flow/extract.tcl && \
-	  $$($(1)_ENV) $$(OPENROAD) -python -no_init -threads 1 flow/eco_access.py && \
-	  $$($(1)_ENV) $$(OPENROAD) -no_init -exit flow/eco.tcl && \
-	  $$($(1)_ENV) flow/eco_route.sh $$(OPENROAD))
+	$$(call run,$(1),eco,$$($(1)_ENV) flow/eco_stage.sh $$(OPENROAD))
 
 # Vt recovery: logic cells with setup slack to spare go back to RVT
 $(B)/$(1)/stamps/vt: $(B)/$(1)/eco.odb constraints/$(1).func.sdc flow/vt.tcl \

@@ -5,7 +5,10 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build_dir/route.odb
+# The routed level, or the routed ECO of the pass before (flow/eco_stage.sh)
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+read_db $build_dir/$input.odb
 load_corner_timing
 read_tree_constraints
 
@@ -19,9 +22,9 @@ foreach {layer adjustment} [setting route_adjustment] {
 # Time the routed wires as sign-off does, on the parasitics extracted in a
 # session of their own
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$input.spef
 }
-report_corners eco_before
+report_corners [expr {$pass == 1 ? "eco_before" : "eco_pass${pass}_before"}]
 set before [dict create setup_ps [worst_slack SS max] hold_ps [worst_slack FF min]]
 
 # Where every instance stands and what it is, to find what the repair changed
@@ -166,6 +169,7 @@ write_stage eco_placed
 
 # What the repair changed and the slack before it, for the stage's summary
 set channel [open $build_dir/eco_placed.txt w]
+puts $channel "pass $pass"
 puts $channel "changed [llength $changed]"
 puts $channel "removed $removed"
 puts $channel "rerouted [dict size $nets]"
