@@ -167,3 +167,41 @@ The 900 MHz tile's ECO is byte for byte that of the rebuild above. The tops'
 ECOs are not comparable with earlier builds, because the new tile views
 changed the tops' placement (runs/release_run_4.rst). flow/eco_route.sh
 still starts a second session if the router stops, and none was needed.
+
+Again, in the 1 GHz top at d2a2136
+----------------------------------
+
+Commit d2a2136 changed the order of the top's block chains
+(runs/release_run_5.rst), so the tops of both grades were placed anew. In
+its first build the 1 GHz top's ECO stopped once more::
+
+   eco_access: 95484 connected pins read, 7 nets end on a pin in a cell without its access point: _01025_ _01108_ _03275_ net3191 net3240 net3231 u_coef.total_r0\[12\]
+   [ERROR DRT-1231] Pin east_word\[66\]_reg/SI does not have access point
+   ECO route: attempt 1 stopped at east_word\[66\]_reg/SI; _00622_ is left without wires in eco_retry.odb
+   ECO route: attempt 2 on eco_retry.odb
+
+scripts/pin_probe.py on that build's ``route.odb`` (chip coordinates; the
+flop stands in R0 at x = 192.078 um):
+
+::
+
+   global-route cell lines: x ... 192.090 192.660 193.230 ...
+   pin SI net _00622_ wire True
+     SI shape on M2: x 192.545 to 192.668 at y 49.788 to 49.806
+     SI access points on M2 (all classes): x 192.573 to 192.663 at y 49.797 and 49.833
+     preferred access point: x 192.573, y 49.797
+     _00622_ on M2: 192.645 -> 192.660 (a 15 nm stub), 192.660 -> 192.753, VIA23 at 192.753
+
+It is the same geometry as before: a short stub from an access point to a
+wire end on the cell line at x = 192.660 um, which the pin's shape passes
+by 8 nm. flow/eco_access.py did not list the net, because it counts the
+access points of every class of instance that the router formed for the
+master, and one of them, at x = 192.663 um, lies 3 nm inside the cell east
+of the line. The stop suggests that the router took the points of the
+flop's own class only, and that this class lacks the point at 192.663 um;
+that was not confirmed, since the class's list could not be read: the
+database's Python interface returns the per-class lists as unwrapped
+objects. A trial rule on the preferred access point alone lists 10,256 nets
+of that top (and 10,541 of the 900 MHz top), too many to take up, so it was
+not put in the flow. The rule stays on all classes; the stop is open, and
+flow/eco_route.sh's second session routed the ECO.

@@ -62,3 +62,13 @@ release_run_4,mlse,signoff,35.8,0.0,15.8,0,0,3603.9,28100,95d3272
 release_run_4,mlse,signoff_vt,25.4,0.0,15.8,0,0,3603.9,28100,95d3272
 release_run_4,mlse_tile_1g,signoff,21.7,0.0,19.8,0,0,3305.0,25172,95d3272
 release_run_4,mlse_tile_1g,signoff_vt,21.4,0.0,19.8,0,0,3305.0,25172,95d3272
+release_run_5_start,mlse,eco,40.1,0.0,-1.4,-,0,-,-,d2a2136
+eco_pass_trial,mlse,eco,42.1,0.0,19.5,-,0,-,-,d2a2136+
+release_run_5,mlse_tile,signoff,49.5,0.0,12.7,0,0,3288.6,25044,a3adda8
+release_run_5,mlse_tile,signoff_vt,33.0,0.0,12.7,0,0,3288.6,25044,a3adda8
+release_run_5,mlse,signoff,42.1,0.0,18.6,0,0,3590.7,27939,a3adda8
+release_run_5,mlse,signoff_vt,25.0,0.0,18.6,0,0,3590.7,27939,a3adda8
+release_run_5,mlse_tile_1g,signoff,21.7,0.0,19.8,0,0,3305.0,25172,a3adda8
+release_run_5,mlse_tile_1g,signoff_vt,21.4,0.0,19.8,0,0,3305.0,25172,a3adda8
+release_run_5,mlse_1g,signoff,3.9,0.0,16.8,0,0,3587.4,27888,a3adda8
+release_run_5,mlse_1g,signoff_vt,4.2,0.0,16.8,0,0,3587.4,27888,a3adda8

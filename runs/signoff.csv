@@ -24,11 +24,11 @@ mlse_1g,core_area_um2,83836.2
 mlse_1g,die_area_um2,84924.7
 mlse_1g,excepted_endpoints,384
 mlse_1g,exceptions,14
-mlse_1g,hold_slack_ns,0.014064
+mlse_1g,hold_slack_ns,0.016773
 mlse_1g,max_delays_ns,1
 mlse_1g,period_ns,1
 mlse_1g,power_mw,165.898
-mlse_1g,setup_slack_ns,0.031658
+mlse_1g,setup_slack_ns,0.003943
 mlse_1g,synth_cells,23195
 mlse_1g,throughput_ratio,1
 mlse_1g,timed_endpoints,15618
@@ -41,11 +41,11 @@ mlse_1g_vt,core_area_um2,83836.2
 mlse_1g_vt,die_area_um2,84924.7
 mlse_1g_vt,excepted_endpoints,384
 mlse_1g_vt,exceptions,14
-mlse_1g_vt,hold_slack_ns,0.016338
+mlse_1g_vt,hold_slack_ns,0.016773
 mlse_1g_vt,max_delays_ns,1
 mlse_1g_vt,period_ns,1
 mlse_1g_vt,power_mw,165.75
-mlse_1g_vt,setup_slack_ns,0.031541
+mlse_1g_vt,setup_slack_ns,0.004201
 mlse_1g_vt,synth_cells,23195
 mlse_1g_vt,throughput_ratio,1
 mlse_1g_vt,timed_endpoints,15618
