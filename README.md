@@ -186,6 +186,13 @@ access points of every instance class of the flop's master, and one of them
 lies 3 nm inside the cell (runs/eco_access.rst); a rule on the preferred
 access points alone lists over 10,000 nets, so the rule was not changed.
 
+Open, 1 GHz grade, margins: the top's setup slack is +3.9 ps closed and
++4.2 ps after its Vt ECO (worst paths from `u_feeder.request_address[0]_reg`
+into the seed queue's first slot), met but thin; the ECO repairs hold only.
+Open, checks: in run release_run_5 the assembled bench's Verilator build of
+the 1 GHz netlists failed once at link time on a loaded machine and built
+on the next two tries; the cause was not found (runs/release_run_5.rst).
+
 Closed, 900 MHz grade: flat timing across the levels, which failed by
 5.6 ps in run release_run_4 on the scan path from `u_tile7` to
 `scan_out[0]`; the block chains now end at `u_tile1` beside the scan ports
