@@ -40,11 +40,11 @@ repository that covers it. Bench runs are named by their plusargs (for example
        k1 = 1 and E1 = 0. A divider's all-ones result then loads arbitrary
        coefficients.
      - serious
-     - All sums run over one block. If R0 = 0 or |R1| ≥ R0 the previous set is
+     - All sums run over one block. If R0 = 0 or \|R1\| ≥ R0 the previous set is
        kept and a status bit is set. k1 and k2 are clamped to ±(1 − 2⁻⁸), and
        every width and rounding is specified. Because all sums run over one
        block, R1 has one product fewer than R0, so a constant error gives
-       |R1| < R0 and the clamps, not the singular rule, bound the result
+       \|R1\| < R0 and the clamps, not the singular rule, bound the result
        (P1 = 2, P2 = 254 for an offset of 3).
      - bench ``test=noise_free`` and ``test=const_error`` (each through a
        coefficient update, status checked), and the model's Levinson tests

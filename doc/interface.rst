@@ -9,26 +9,26 @@ specification.
 Ports
 -----
 
-================= ===== ====== ======= ==============================================
-port              dir   width  edge    use
-================= ===== ====== ======= ==============================================
-``clk``           in    1      south   core clock, 900 MHz
-``rst_n``         in    1      west    core reset, active low, asynchronous to ``clk``
-``eq_valid``      in    1      south   input beat valid
-``eq_sample``     in    64     south   lane i in bits 8i+7 to 8i, signed
-``det_valid``     out   1      south   output beat valid
-``det_symbol``    out   16     south   lane i decision in bits 2i+1 to 2i, Gray code
-``det_error``     out   48     south   lane i error in bits 6i+5 to 6i, signed
-``ring_clk``      in    1      west    ring clock, 100 MHz
-``ring_rst_n``    in    1      west    ring reset, active low, asynchronous to ``ring_clk``
-``ring_in_valid`` in    1      west    ring input word valid
-``ring_in_data``  in    16     west    ring input word
-``ring_out_valid`` out  1      west    ring output word valid
-``ring_out_data`` out   16     west    ring output word
-``scan_en``       in    1      west    scan shift enable
-``scan_in``       in    6      west    scan chain inputs
-``scan_out``      out   6      west    scan chain outputs
-================= ===== ====== ======= ==============================================
+================== ===== ====== ======= ==============================================
+port               dir   width  edge    use
+================== ===== ====== ======= ==============================================
+``clk``            in    1      south   core clock, 900 MHz
+``rst_n``          in    1      west    core reset, active low, asynchronous to ``clk``
+``eq_valid``       in    1      south   input beat valid
+``eq_sample``      in    64     south   lane i in bits 8i+7 to 8i, signed
+``det_valid``      out   1      south   output beat valid
+``det_symbol``     out   16     south   lane i decision in bits 2i+1 to 2i, Gray code
+``det_error``      out   48     south   lane i error in bits 6i+5 to 6i, signed
+``ring_clk``       in    1      west    ring clock, 100 MHz
+``ring_rst_n``     in    1      west    ring reset, active low, asynchronous to ``ring_clk``
+``ring_in_valid``  in    1      west    ring input word valid
+``ring_in_data``   in    16     west    ring input word
+``ring_out_valid`` out   1      west    ring output word valid
+``ring_out_data``  out   16     west    ring output word
+``scan_en``        in    1      west    scan shift enable
+``scan_in``        in    6      west    scan chain inputs
+``scan_out``       out   6      west    scan chain outputs
+================== ===== ====== ======= ==============================================
 
 All ports except the ring ports are timed to ``clk``. The ring ports are timed
 to ``ring_clk``. ``scan_en`` is low in functional operation.

@@ -134,7 +134,7 @@ of 2⁻¹⁰ is
 
 E(k−1) uses (s′, s″) and E(k−2) uses (s″, s‴). At step 0 the prediction N is 0.
 At step 1, E(k−2) = E(−1) = 0. The prediction itself is kept exact, so the
-residual is the only rounding point. Since BM saturates at 255 for |r| ≥ 32, the
+residual is the only rounding point. Since BM saturates at 255 for \|r\| ≥ 32, the
 square needs only the 5-bit magnitude of r and an overflow flag.
 
 The term that depends on s‴ is P2 · A · m(s‴). It is one of four constants of
@@ -192,7 +192,7 @@ The error sample of payload step j uses the decided symbols â:
 For j = 0, â(−1) is the PAM4 level nearest the seed, the lower one where two
 are equally near (seed ≤ −32 gives −48, −32 < seed ≤ 0 gives −16,
 0 < seed ≤ 32 gives +16 and seed > 32 gives +48). Note that this is not the
-state with the smallest starting metric when |seed| ≥ 80, where all four
+state with the smallest starting metric when \|seed\| ≥ 80, where all four
 starting metrics saturate at 255. Note that the
 seed of window 0 is 0, which is no PAM4 level, so with A other than 0 the first
 error of the stream is not zero even on noise-free input. For j ≥ 1,
@@ -288,7 +288,7 @@ of stream steps 65536·b to 65536·b + 65535, which are output beats 8192·b to
    R1 = Σ err(n)·err(n−1)          over n and n−1 both in the block
    R2 = Σ err(n)·err(n−2)          over n and n−2 both in the block
 
-R0 needs 27 bits unsigned. |R1| and |R2| are at most 1024 · 65535, below 2²⁶,
+R0 needs 27 bits unsigned. \|R1\| and \|R2\| are at most 1024 · 65535, below 2²⁶,
 so R1 and R2 need 27 bits signed. No product reaches into the
 previous block.
 
@@ -313,10 +313,10 @@ magnitudes, truncated, with the sign applied after.
    P2  = (K2 + 128) >> 8
 
 65280 is 1 − 2⁻⁸ in 16 fraction bits. A constant error is not singular under
-these sums, because R1 has one product fewer than R0, so |R1| < R0. The clamps
+these sums, because R1 has one product fewer than R0, so \|R1\| < R0. The clamps
 then give K1 = 65280 and K2 = 65025, which are finite and well defined. With these roundings E1 ≥ 1 whenever
-|R1| < R0, so the condition E1 ≤ 0 is covered by |R1| ≥ R0 and needs no check of
-its own. The clamps bound |P1| by 509 and |P2| by 255, so the results always fit
+\|R1\| < R0, so the condition E1 ≤ 0 is covered by \|R1\| ≥ R0 and needs no check of
+its own. The clamps bound \|P1\| by 509 and \|P2\| by 255, so the results always fit
 the signed 10-bit format and no saturation is built.
 
 Application

@@ -73,20 +73,20 @@ The 1 GHz top's four open items are the locked bench's ``test=commit`` run
 (tb/pending); under ``--release`` nothing may be open, so ``mlse_1g_vt``
 fails on them, as expected.
 
-================================= ========== ========== ========== ========== ============ =============== ========= ============
-figure                            mlse_tile  mlse_tile_vt mlse     mlse_vt    mlse_tile_1g mlse_tile_1g_vt mlse_1g   mlse_1g_vt
-================================= ========== ========== ========== ========== ============ =============== ========= ============
-setup at SS (ps)                  +49.5      +33.0      +35.8      +25.4      +21.7        +21.4           see below see below
-hold at FF (ps)                   +12.7      +12.7      +15.8      +15.8      +19.8        +19.8
-power at the workload (mW)        10.97      10.71      147.48     147.22     12.28        12.19
-TT leakage (mW)                   0.0515     0.0293     1.076      1.044      0.0531       0.0456
-cells, placed                     25,044     25,044     28,100     28,100     25,172       25,172
-cell area (um²)                   3,288.6    3,288.6    3,603.9    3,603.9    3,305.0      3,305.0
-wire (um)                         110,297    110,297    247,205    247,205    110,539      110,539
-IR drop, worst rail               0.212%     0.210%     1.790%     1.790%     0.235%       0.232%
-mutants, all / control            90% / 70%  90% / 70%  86.7% / 85% 86.7% / 85% 90% / 70%  90% / 70%
-cells resized by the Vt ECO                  3,580                 4,380                   1,624
-================================= ========== ========== ========== ========== ============ =============== ========= ============
+================================= ========= ============ =========== =========== ============ =============== ========= ==========
+figure                            mlse_tile mlse_tile_vt mlse        mlse_vt     mlse_tile_1g mlse_tile_1g_vt mlse_1g   mlse_1g_vt
+================================= ========= ============ =========== =========== ============ =============== ========= ==========
+setup at SS (ps)                  +49.5     +33.0        +35.8       +25.4       +21.7        +21.4           see below see below
+hold at FF (ps)                   +12.7     +12.7        +15.8       +15.8       +19.8        +19.8
+power at the workload (mW)        10.97     10.71        147.48      147.22      12.28        12.19
+TT leakage (mW)                   0.0515    0.0293       1.076       1.044       0.0531       0.0456
+cells, placed                     25,044    25,044       28,100      28,100      25,172       25,172
+cell area (um²)                   3,288.6   3,288.6      3,603.9     3,603.9     3,305.0      3,305.0
+wire (um)                         110,297   110,297      247,205     247,205     110,539      110,539
+IR drop, worst rail               0.212%    0.210%       1.790%      1.790%      0.235%       0.232%
+mutants, all / control            90% / 70% 90% / 70%    86.7% / 85% 86.7% / 85% 90% / 70%    90% / 70%
+cells resized by the Vt ECO                 3,580                    4,380                    1,624
+================================= ========= ============ =========== =========== ============ =============== ========= ==========
 
 The 1 GHz top's figures were not collected from its reports before the
 session landed; its verdict lines above are the last lines of its two logs.
