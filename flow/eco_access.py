@@ -21,6 +21,13 @@
 # pin's master pin has no stored access point, since the rule cannot be
 # judged for it.
 #
+# The router takes only the access points of the instance's own class, which
+# the database does not give per class. A point of another class can lie
+# just across the cell line, as in the 1 GHz top at d2a2136 (east_word[66]_reg
+# and east_word[71]_reg), so a net is also listed when the wire's points on
+# one of its pins do not all lie in every cell that holds one of them: the
+# access point that the wire came from is one of those points.
+#
 # Usage: openroad -python flow/eco_access.py  (BUILD_DIR in the environment,
 # ECO_ACCESS_INPUT and ECO_ACCESS_OUTPUT optional; writes one net a line)
 # or make report-eco-access-LEVEL
@@ -143,6 +150,7 @@ def inside(box, x, y):
 
 flagged = []
 checked = 0
+split = 0
 missing = set()
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -163,14 +171,25 @@ for net in block.getNets():
         points = [to_chip(inst, x, y) + (layer,) for x, y, layer in access[key]]
         checked += 1
         bad = False
+        on_pin = []
         for x, y, layer in vertices:
             if not any(inside(box, x, y) for box in shapes.get(layer, ())):
                 continue
+            on_pin.append((x, y))
             for column in spans(lines_x, x):
                 for row in spans(lines_y, y):
                     cell = (lines_x[column], lines_y[row], lines_x[column + 1], lines_y[row + 1])
                     if not any(inside(cell, px, py) for px, py, _ in points):
                         bad = True
+
+        # Points of the wire on the pin in different cells
+        for x, y in on_pin:
+            for column in spans(lines_x, x):
+                for row in spans(lines_y, y):
+                    cell = (lines_x[column], lines_y[row], lines_x[column + 1], lines_y[row + 1])
+                    if not all(inside(cell, qx, qy) for qx, qy in on_pin):
+                        bad = True
+                        split += 1
         if bad:
             flagged.append(net.getName())
             break
@@ -182,4 +201,5 @@ with open(output, "w") as handle:
     for name in flagged:
         handle.write(name + "\n")
 print(f"eco_access: {checked} connected pins read, {len(flagged)} nets end on a pin in a cell without its access "
-      f"point: {' '.join(flagged[:20])}{' ...' if len(flagged) > 20 else ''}")
+      f"point or across a cell line from it ({split} cells so): {' '.join(flagged[:20])}"
+      f"{' ...' if len(flagged) > 20 else ''}")
