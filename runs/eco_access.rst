@@ -205,3 +205,43 @@ objects. A trial rule on the preferred access point alone lists 10,256 nets
 of that top (and 10,541 of the 900 MHz top), too many to take up, so it was
 not put in the flow. The rule stays on all classes; the stop is open, and
 flow/eco_route.sh's second session routed the ECO.
+
+Points across a cell line
+-------------------------
+
+Both stops of the 1 GHz top in run release_run_5 had a wire whose points on
+the pin lie on both sides of a cell line: the access point that the route
+came from in one cell, and the wire end on the line, which a worker whose
+box begins there holds alone. Whether that worker then finds an access
+point depends on the class of instance that the router formed for the flop,
+which the database does not give, so commit 2319a5e (294d949 on the branch
+``candidate``) lists such nets whatever the classes hold: a net is listed
+when its wire's points on one of its pins are not all in every cell that
+holds one of them. The earlier rule (a wire end in a cell without any access
+point of the pin) stays.
+
+On the routed 1 GHz top of run release_run_5 the script then listed 34 nets
+against 7, both stop nets (``_00622_`` at ``east_word[66]_reg/SI`` and
+``net5541`` at ``east_word[71]_reg/SI``) among them, in 18 s. On the
+900 MHz top of that run it listed 32. Most of the new ones are scan-enable
+nets of the top's flops.
+
+In the clean build of both grades at 294d949, with the ring change of
+b1ecd94 (run ``release_run_6``, runs/release_run_6.rst), and in the 900 MHz
+top built on main at 2319a5e (run ``eco_rule_900``, in the same record),
+every ECO routed in its first session, with no DRT-1231 and no marker:
+
+========================== ============ ============ ============ ============ ============
+ECO of                     900 MHz tile 900 MHz top  1 GHz tile   1 GHz top    900 MHz top
+run                        run 6        run 6        run 6        run 6        eco_rule_900
+========================== ============ ============ ============ ============ ============
+nets that the script lists 24           37           28           29           36
+of them not already taken  11           10           16           12           12
+cells new, resized, moved  98           273          101          255          220
+nets routed again          1,885        4,161        1,760        3,809        3,492
+passes, route sessions     1, 1         1, 1         1, 1         1, 1         1, 1
+========================== ============ ============ ============ ============ ============
+
+These are one build of each level in a new placement, so they show the rule
+at work but cannot show that no placement will stop the router again.
+flow/eco_route.sh still starts a further session if it does.

@@ -72,3 +72,13 @@ release_run_5,mlse_tile_1g,signoff,21.7,0.0,19.8,0,0,3305.0,25172,a3adda8
 release_run_5,mlse_tile_1g,signoff_vt,21.4,0.0,19.8,0,0,3305.0,25172,a3adda8
 release_run_5,mlse_1g,signoff,3.9,0.0,16.8,0,0,3587.4,27888,a3adda8
 release_run_5,mlse_1g,signoff_vt,4.2,0.0,16.8,0,0,3587.4,27888,a3adda8
+release_run_6,mlse_tile,signoff,49.0,0.0,12.7,0,0,3288.6,25044,294d949
+release_run_6,mlse_tile,signoff_vt,33.0,0.0,12.7,0,0,3288.6,25044,294d949
+release_run_6,mlse,signoff,22.5,0.0,11.0,0,0,3561.2,27670,294d949
+release_run_6,mlse,signoff_vt,24.1,0.0,14.1,0,0,3561.2,27670,294d949
+release_run_6,mlse_tile_1g,signoff,21.6,0.0,19.8,0,0,3305.0,25172,294d949
+release_run_6,mlse_tile_1g,signoff_vt,15.6,0.0,19.8,0,0,3305.0,25172,294d949
+release_run_6,mlse_1g,signoff,11.5,0.0,17.2,0,0,3568.8,27757,294d949
+release_run_6,mlse_1g,signoff_vt,11.6,0.0,17.1,0,0,3568.8,27757,294d949
+eco_rule_900,mlse,signoff,38.5,0.0,17.6,0,0,3589.7,27933,2319a5e
+eco_rule_900,mlse,signoff_vt,26.0,0.0,17.6,0,0,3589.7,27933,2319a5e

@@ -49,12 +49,40 @@ stream of that run is bit-exact (runs/signoff_1g.rst). With that run
 failing, the bench, gate-level, coverage and mutant checks of the top are
 open (`SIGNOFF OPEN`), the Vt ECO cannot pass under `--release`, and the
 project's bench on the assembled netlists fails the same run. Those items
-stand in tb/pending, since the bench is locked. In run release_run_5 both of
+stand in tb/pending, since the bench is locked. A change of the design that
+passes that run is on the branch `candidate` and not yet signed off (see
+release run 6 below). In run release_run_5 both of
 the top's runs ended `SIGNOFF FAIL`, because the `record` check failed too:
 with the new chain order the top's setup slack moved from the recorded
 +31.7 ps to +3.9 ps, still met, and runs/signoff.csv was written again after
-the run (`--only slack --record`). The commits after a3adda8 change only
-records, documents and runs/signoff.csv, so every figure here holds for them.
+the run (`--only slack --record`).
+
+**Since release 1.1** main has taken two commits. 823048f fixes the
+documents' markup. 2319a5e adds a second condition to the ECO's pin-access
+list, wires whose points on a pin lie across a global-route cell line
+(runs/eco_access.rst), so that the router is not left to stop with DRT-1231.
+On main the 900 MHz grade was built again with it in run `eco_rule_900`
+(runs/release_run_6.rst, last section), with the tile's stages, unchanged,
+taken from release run 6. Both top designs gave SIGNOFF PASS (the Vt ECO
+under `--release`): setup +38.5 ps closed and +26.0 ps after the Vt ECO,
+hold +17.6 ps, 4,120 cells resized, TT leakage 1.076 and 1.046 mW, and
+`make checks` passed (flat timing +26.0 ps and +12.7 ps). The top's ECO
+routed in one session. The 1 GHz grade was not built again on main, so its
+figures below are release run 5's at a3adda8.
+
+**Release run 6 (runs/release_run_6.rst) is not a release.** It built and
+signed off both grades from a clean clone of 294d949 on the branch
+`candidate`, whose commit b1ecd94 ends COMMIT's BUSY as soon as the core has
+taken a set. With that change the locked bench passed at 1 ns on the top, on
+both netlists and on the assembled netlists, and all four tile designs gave
+SIGNOFF PASS. All four top designs failed two checks that release run 5
+passed, though. `rtl` could not match 257 of the top's flops to the RTL
+after Yosys had widened the top's register arrays differently from release
+run 5. `clocks` failed
+on the TT slew (71 and 97 ps against 60) at the learned-set registers, which
+the new placement put 100 um from the rest of their gated clock's sinks.
+The 1 GHz flat timing also failed, by 35.7 ps, on the core reset into the
+east tiles. The branch waits for those three fixes.
 
 The RTL was frozen at commit f235556 and serves both grades. The 900 MHz
 outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
@@ -67,9 +95,10 @@ no function.
 
 ## Targets and results
 
-Both columns are run `release_run_5` at commit a3adda8 (runs/release_run_5.rst):
-one clean build and sign-off of both grades, with the project's checks on
-the same databases. runs/runs.csv and the records beside it give every
+Both columns are run `release_run_5` at commit a3adda8 (runs/release_run_5.rst),
+the last clean build of both grades. The 900 MHz grade on main since 2319a5e
+is given above (run eco_rule_900). Release run 5 built and signed off both
+grades once, with the project's checks on the same databases. runs/runs.csv and the records beside it give every
 run. SRAM timing and power rest on the kit's typical-only views, so those
 paths and the drop are estimates.
 
@@ -145,7 +174,10 @@ with `--only slack --record`).
 ## Status
 
 Closed, 900 MHz grade: release 1.1 (commit a3adda8, run release_run_5),
-after release 1.0 (commit a5cef8d, run release_run_3). That is the
+after release 1.0 (commit a5cef8d, run release_run_3), and on main at
+2319a5e both top designs and the project's checks again (run eco_rule_900,
+with the tile's unchanged stages and sign-off runs taken from release run 6;
+not a clean build, and `make handoff` was not run there). That is the
 specification, interface and design review (DR-1 to DR-14, each with its
 test or run), the reference model, the RTL of both levels at full size, the
 top's self-checking bench (12 runs) and the tile's own bench (7 runs), the
@@ -178,13 +210,25 @@ checks in `mlse_1g` and `mlse_1g_vt` (`SIGNOFF OPEN`, and `SIGNOFF FAIL`
 under `--release`) and the project's assembled bench (`gate_assembled`).
 The bench is locked, so it was not changed.
 
-Open, 1 GHz grade, flow: the top's ECO route still stops with DRT-1231 in
-this placement, twice in run release_run_5 (`east_word[66]_reg/SI` and
-`east_word[71]_reg/SI`), and routes in its third session. The wire has the
-geometry that flow/eco_access.py looks for, but the script counts the
-access points of every instance class of the flop's master, and one of them
-lies 3 nm inside the cell (runs/eco_access.rst); a rule on the preferred
-access points alone lists over 10,000 nets, so the rule was not changed.
+Closed on main, flow: the DRT-1231 stops of the ECO route.
+flow/eco_access.py also lists nets whose wire's points on a pin lie in
+different global-route cells (commit 2319a5e). On release run 5's 1 GHz top
+it listed both nets at which that ECO had stopped. Every ECO of release run 6
+(both levels of both grades) and the 900 MHz top's ECO of run eco_rule_900
+routed in their first session. The 1 GHz top has not been built on main's
+RTL with the rule. flow/eco_route.sh still starts another session if the
+router stops.
+
+Open, 1 GHz grade, the bench item's fix: commit b1ecd94 on the branch
+`candidate` passes the locked bench at 1 ns (runs/release_run_6.rst), but
+its build failed `rtl` and `clocks` in all four top runs and the 1 GHz flat
+timing. Three things are needed before it can come to main: a synthesis
+whose flop names do not move with unrelated RTL edits (a trial that maps
+register arrays word by word before synthesis cut the `rtl` misses from 257
+to 161, all in the coefficient solver, and is not a fix yet), a check or
+repair of clock slew at TT at the top, and the 1 GHz reset path from the
+top's synchronizer into the east tiles, which the top's sign-off through the
+tile's views gave +11.5 ps and the flat view −35.7 ps.
 
 Open, 1 GHz grade, margins: the top's setup slack is +3.9 ps closed and
 +4.2 ps after its Vt ECO (worst paths from `u_feeder.request_address[0]_reg`
@@ -227,7 +271,7 @@ pytest, and OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
 | `make -j 2 signoff` | both levels of the 900 MHz grade from a clean checkout, the whole sign-off of each level's closed design and Vt ECO (the ECO under the release bars), then `make checks` (hours) |
 | `make -j 2 signoff-1g` | the same for the 1 GHz grade |
 | `make checks` | the project's own checks: scan shift, Vt mix, four-state, flat timing, IR-drop shares, the bench on the assembled final netlists, pin order, hand-off SDC, the gate-enable mutants against the assertions, and routed utilization and channels |
-| `make report-eco-access-LEVEL` | the nets of a routed level whose wires end on a pin in a global-route cell without that pin's access point (runs/eco_access.rst) |
+| `make report-eco-access-LEVEL` | the nets of a routed level whose wires end on a pin in a global-route cell without that pin's access point, or whose points on a pin lie in different cells (runs/eco_access.rst) |
 | `python3 model/gen_cases.py`, `python3 model/gen_tile_cases.py` | regenerate the test vectors of the top and the tile from the model |
 
 Every build command takes `GRADE=900m` (the default) or `GRADE=1g`, for
