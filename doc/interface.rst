@@ -123,7 +123,7 @@ addr    name              access contents
 0x04    P2                RW     bits 9 to 0: P2, signed, 8 fraction bits
 0x05    COMMIT            RW     write: bit 0 LOAD sends CTRL, ALPHA, P1, P2 as one set,
                                  bit 1 CLEAR clears the sticky status bits;
-                                 read: bit 0 BUSY, a commit waiting or in flight
+                                 read: bit 0 BUSY, a commit not yet taken by the core
 0x08    STATUS            RO     bit 0 OVERFLOW (sticky), bit 1 SINGULAR (sticky),
                                  bits 15 to 8 COMMIT_COUNT, commits taken by the core mod 256
 0x09    APPLIED_WINDOW    RO     index mod 65536 of the first window that used the last
@@ -163,6 +163,13 @@ A set with CLEAR clears OVERFLOW and SINGULAR when it is taken. An overflow or
 a singular block in the same cycle leaves its bit set. A set with CLEAR alone
 counts in COMMIT_COUNT and is not applied. A write to COMMIT with neither bit
 set does nothing.
+
+BUSY reads 1 from the commit until the core has taken the set. It falls as the
+acknowledge arrives, about 3 ``ring_clk`` cycles before the handshake has
+returned to idle, and a commit in those cycles waits as the pending set and
+reads BUSY again. COMMIT_COUNT comes with the next status snapshot, so it can
+follow BUSY by up to a snapshot period. Software that counts its commits polls
+BUSY and then COMMIT_COUNT.
 
 Resets
 ------

@@ -30,7 +30,9 @@ module ring_config_crossing (
   );
 
   assign launch = pending & ~request & ~acknowledge_seen;
-  assign busy = pending | request | acknowledge_seen;
+  // Busy ends once the core holds the set. The return half of the handshake
+  // only delays a later commit, which waits as pending and reads busy.
+  assign busy = pending | (request & ~acknowledge_seen);
 
   always_ff @(posedge ring_clk) begin
     if (!station_rst_n) begin
