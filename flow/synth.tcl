@@ -27,13 +27,25 @@ read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Elaborate and flatten below the top
-synth -top $top -flatten -run :fine
-synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
+# Map register arrays to flops word by word before synthesis. Left to
+# synth, memory_share widens some of them and memory_dff moves flops into
+# read ports, in an order that changes with unrelated RTL edits, and the
+# flops are then named after the widened words.
+yosys proc
+flatten
+memory_collect
+memory_map
 
-# Name each flop after the signal that it drives
+# Elaborate and flatten below the top. State machines keep the RTL's
+# encoding, since a recoded one has state flops that no RTL register matches.
+synth -top $top -flatten -nofsm -run :fine
+synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Name each flop after the signal that it drives. Do it before the purge,
+# which keeps the alphabetically first alias of a net rather than the
+# register's own (shift[0] would become p2_rounded[0] in the solver).
 yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt -purge
 
 # Barred cells
 set dont_use {}

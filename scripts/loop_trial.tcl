@@ -22,9 +22,9 @@ if {$parasitics eq "extracted"} {
 # compare: the path metrics, the decisions, which pick the branch metric of
 # each predecessor, and the chosen history terms
 set loops [dict create \
-  recursion [get_pins {path[*]_reg/D}] \
-  decision [get_pins {decision[*]_reg/D}] \
-  history [get_pins {chosen[*]_reg/D}]]
+  recursion [get_pins {u_acs.path[*]_reg/D}] \
+  decision [get_pins {u_acs.decision[*]_reg/D}] \
+  history [get_pins {u_acs.chosen[*]_reg/D}]]
 dict for {loop pins} $loops {
   if {[llength $pins] == 0} {
     error "no register of the $loop loop"
