@@ -46,6 +46,13 @@ clock-to-output table is 840 ps in the SS view and 425 ps in the FF view
 (``make handoff`` in the folder of ``release_run_3``, as in ``release_run_2``
 before it).
 
+The check arcs of a view are single values, timed for one edge at each data
+input. The SS and TT views are timed with a 100 ps edge at every data input
+and the FF view with an ideal edge, so that setup and hold both err on the
+safe side. Each data input of a view also carries a ``max_transition`` of
+100 ps, so your repair and your sign-off hold the drivers to that edge.
+Inside the block, the tile's inputs are held to it in the same way.
+
 The pin table has one line per signal pin: name, edge, order along the edge
 (from 0, west to east on the south edge and south to north on the west
 edge), layer, and the pin's centre in um. ``make check-pin-order`` compares
