@@ -222,8 +222,9 @@ build. Its findings and their cover:
        the tree (640 ps in, 750 ps out), and its Vt stage keeps the cells on
        those paths. The top's worst paths are listed by class.
      - flat timing in both modes at SS and FF (``make GRADE=1g checks``,
-       run ``release_run_5``: setup +4.2 ps, hold +16.8 ps), and the path
-       classes in the top's run record (``top_1g_route``)
+       run ``release_run_7``: setup +20.1 ps, hold +17.2 ps, after the
+       views took a 100 ps input edge and its limit), and the path classes
+       in the top's run record (``top_1g_route``)
    * - DR-19
      - The draft set the top's ``cells`` to 56,000, twice the placed count,
        which with synthesis allowed 1.5 times that would pass 84,000 cells.

@@ -82,3 +82,11 @@ release_run_6,mlse_1g,signoff,11.5,0.0,17.2,0,0,3568.8,27757,294d949
 release_run_6,mlse_1g,signoff_vt,11.6,0.0,17.1,0,0,3568.8,27757,294d949
 eco_rule_900,mlse,signoff,38.5,0.0,17.6,0,0,3589.7,27933,2319a5e
 eco_rule_900,mlse,signoff_vt,26.0,0.0,17.6,0,0,3589.7,27933,2319a5e
+release_run_7,mlse_tile,signoff,39.8,0.0,18.9,0,0,3271.4,24807,8c0fc0f
+release_run_7,mlse_tile,signoff_vt,25.6,0.0,18.9,0,0,3271.4,24807,8c0fc0f
+release_run_7,mlse,signoff,31.4,0.0,18.7,0,0,3715.9,29272,8c0fc0f
+release_run_7,mlse,signoff_vt,31.8,0.0,18.7,0,0,3715.9,29272,8c0fc0f
+release_run_7,mlse_tile_1g,signoff,20.3,0.0,17.4,0,0,3318.7,25337,8c0fc0f
+release_run_7,mlse_tile_1g,signoff_vt,20.3,0.0,17.2,0,0,3318.7,25337,8c0fc0f
+release_run_7,mlse_1g,signoff,19.9,0.0,17.7,0,0,3666.0,28636,8c0fc0f
+release_run_7,mlse_1g,signoff_vt,20.1,0.0,17.5,0,0,3666.0,28636,8c0fc0f

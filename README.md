@@ -12,77 +12,61 @@ coefficient unit (Levinson solve over blocks of 65,536 errors) and a
 register-ring station; the tile, `mlse_tile`, is hardened once and placed
 eight times.
 
-![routed top](runs/release_run_5_top.png)
+![routed top](runs/release_run_7_top.png)
 
-The 900 MHz top of run release_run_5 at a3adda8; the 1 GHz top of the same
-run is runs/release_run_5_top_1g.png.
+The 900 MHz top of run release_run_7 at 8c0fc0f; the 1 GHz top of the same
+run is runs/release_run_7_top_1g.png.
 
-**Release 1.1 is commit a3adda8, both grades, signed off by run
-`release_run_5` (runs/release_run_5.rst).** From a clean checkout of a3adda8
-with an empty build folder, both grades were built to GDS, the Vt ECOs
-included, and signed off side by side: the four 900 MHz designs (the tile and the top, each
-closed and after the Vt ECO, the ECOs under `--release`) gave SIGNOFF PASS
-with their figures within 2% of runs/signoff.csv, `make checks` passed, and
-`make handoff` built every view. Of the 1 GHz grade the tile's two designs
-gave SIGNOFF PASS, `make GRADE=1g checks` passed every check but the
-assembled bench's `test=commit` run, and `make GRADE=1g handoff` built every
-view; its top is listed below.
+**Both grades are signed off at commit 8c0fc0f by run `release_run_7`
+(runs/release_run_7.rst).** From a clean checkout of 8c0fc0f with an empty
+build folder, both grades were built to GDS, the Vt ECOs included, and
+signed off side by side. All eight designs (tile and top of each grade, each
+closed and after the Vt ECO, the ECOs under `--release`) gave SIGNOFF PASS,
+the tops after their figures were recorded again (below). `make checks` and
+`make GRADE=1g checks` passed every check but one, the routed floorplan
+check of the top, which is open in both grades (signoff/pending), and
+`make handoff` built every view of both grades. Later commits on main
+change only records, documents, signoff/pending and the recorded figures
+(runs/signoff.csv), so the figures below are those of 8c0fc0f.
 
-**Release 1.0 is commit a5cef8d**, the 900 MHz grade alone, signed off by
-run `release_run_3` (runs/release_run_3.rst). Since then the flow serves
-both grades as settings of one flow (commit 3fd4de0), the ECO stage takes up
-the wires that the router cannot take up again (commit 95d3272,
-runs/eco_access.rst) and repairs in passes until hold is met (commit
-a3adda8), and the top's block chains turn back at the east end (commit
-d2a2136). Release run 4 at 95d3272 (runs/release_run_4.rst) failed the
-900 MHz grade's flat timing by 5.6 ps on the scan path from `u_tile7` to
-`scan_out[0]`, which crossed the die; d2a2136 removed that wire. The flow
-repeats byte for byte at a fixed thread count.
+The four top designs first failed only `record`: the repair that now holds
+the tiles' inputs to the views' edge (below) added about 800 buffers to the
+900 MHz top and 710 to the 1 GHz one, and the cell area moved 3.6% and 2.6%
+from runs/signoff.csv. The figures of those four designs were recorded
+again from runs of the same databases (`--only ... --record`), and the four
+full runs were repeated on the same databases.
 
-**The 1 GHz grade is not signed off at its top.** Its tile passes sign-off,
-closed and after its Vt ECO (the ECO under `--release`), at 1 ns. Its top,
-built on that tile in the released die, meets 1000 ps and passes every
-other sign-off check, but one run of the locked bench fails. The top
-bench's `test=commit` fails at 1 ns because its traffic ends before the
-CLEAR that it sends over the 100 MHz ring in mid-traffic is checked; the
-stream of that run is bit-exact (runs/signoff_1g.rst). With that run
-failing, the bench, gate-level, coverage and mutant checks of the top are
-open (`SIGNOFF OPEN`), the Vt ECO cannot pass under `--release`, and the
-project's bench on the assembled netlists fails the same run. Those items
-stand in tb/pending, since the bench is locked. A change of the design that
-passes that run is on the branch `candidate` and not yet signed off (see
-release run 6 below). In run release_run_5 both of
-the top's runs ended `SIGNOFF FAIL`, because the `record` check failed too:
-with the new chain order the top's setup slack moved from the recorded
-+31.7 ps to +3.9 ps, still met, and runs/signoff.csv was written again after
-the run (`--only slack --record`).
+**Since release 1.1** (commit a3adda8, run `release_run_5`) main has taken
+the design change that lets the locked bench pass at 1 ns and three flow
+changes that release run 6 (runs/release_run_6.rst) showed were needed:
 
-**Since release 1.1** main has taken two commits. 823048f fixes the
-documents' markup. 2319a5e adds a second condition to the ECO's pin-access
-list, wires whose points on a pin lie across a global-route cell line
-(runs/eco_access.rst), so that the router is not left to stop with DRT-1231.
-On main the 900 MHz grade was built again with it in run `eco_rule_900`
-(runs/release_run_6.rst, last section), with the tile's stages, unchanged,
-taken from release run 6. Both top designs gave SIGNOFF PASS (the Vt ECO
-under `--release`): setup +38.5 ps closed and +26.0 ps after the Vt ECO,
-hold +17.6 ps, 4,120 cells resized, TT leakage 1.076 and 1.046 mW, and
-`make checks` passed (flat timing +26.0 ps and +12.7 ps). The top's ECO
-routed in one session. The 1 GHz grade was not built again on main, so its
-figures below are release run 5's at a3adda8.
+- a7a7b09: COMMIT's BUSY falls once the core has taken the set, so the
+  locked bench's `test=commit` passes at 1 ns (3,868 of 4,000 beats sent at
+  its CLEAR check) and at 1.111 ns (3,830). The 1 GHz rows left tb/pending.
+- 42c7229: synthesis names every flop after its RTL register (register
+  arrays mapped word by word ahead of `synth`, state machines kept in their
+  RTL encoding, flops named before the purge), so the `rtl` check no longer
+  fails on an unrelated RTL edit (257 unmatched flops in release run 6).
+- bc612e0: the top's clock-tree stage splits register leaves wider than
+  40 um, which kept sign-off's TT clock slew under its 60 ps limit (71 and
+  97 ps in release run 6).
+- 8c0fc0f: the tile's views are timed with a 100 ps edge at every data
+  input at SS and TT, and the written Liberty limits each data input to that
+  edge, so the top's repair and sign-off hold its drivers to it. The 1 GHz
+  flat timing, which failed by 35.7 ps on the core reset into `u_tile7` in
+  release run 6, passed at +20.1 ps.
 
-**Release run 6 (runs/release_run_6.rst) is not a release.** It built and
-signed off both grades from a clean clone of 294d949 on the branch
-`candidate`, whose commit b1ecd94 ends COMMIT's BUSY as soon as the core has
-taken a set. With that change the locked bench passed at 1 ns on the top, on
-both netlists and on the assembled netlists, and all four tile designs gave
-SIGNOFF PASS. All four top designs failed two checks that release run 5
-passed, though. `rtl` could not match 257 of the top's flops to the RTL
-after Yosys had widened the top's register arrays differently from release
-run 5. `clocks` failed
-on the TT slew (71 and 97 ps against 60) at the learned-set registers, which
-the new placement put 100 um from the rest of their gated clock's sinks.
-The 1 GHz flat timing also failed, by 35.7 ps, on the core reset into the
-east tiles. The branch waits for those three fixes.
+Before that, main took 823048f (markup of the documents) and 2319a5e (the
+ECO's pin-access list takes up wires whose points on a pin lie across a
+global-route cell line, runs/eco_access.rst). Every ECO of release run 7
+routed in its first session.
+
+**Release 1.1 is commit a3adda8**, signed off by run `release_run_5`
+(runs/release_run_5.rst): the 900 MHz grade in full and the 1 GHz tile,
+with the 1 GHz top open for the locked bench's `test=commit`. **Release 1.0
+is commit a5cef8d**, the 900 MHz grade alone, signed off by run
+`release_run_3` (runs/release_run_3.rst). The flow repeats byte for byte at
+a fixed thread count.
 
 The RTL was frozen at commit f235556 and serves both grades. The 900 MHz
 outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
@@ -91,159 +75,111 @@ tiles are 40.176 × 145.800 um (5,857.7 um²). Since the freeze the RTL has
 changed by the gate-rule assertions in the tile's control (commits
 51efb3e and 66292cc), which synthesis reads without, and by the order in
 which the top's block chains pass the tiles (commit d2a2136), which changes
-no function.
+no function, and by the end of COMMIT's BUSY (commit a7a7b09).
 
 ## Targets and results
 
-Both columns are run `release_run_5` at commit a3adda8 (runs/release_run_5.rst),
-the last clean build of both grades. The 900 MHz grade on main since 2319a5e
-is given above (run eco_rule_900). Release run 5 built and signed off both
-grades once, with the project's checks on the same databases. runs/runs.csv and the records beside it give every
-run. SRAM timing and power rest on the kit's typical-only views, so those
-paths and the drop are estimates.
+Both columns are run `release_run_7` at commit 8c0fc0f (runs/release_run_7.rst),
+a clean build of both grades with the project's checks on the same
+databases. runs/runs.csv and the records beside it give every run. SRAM
+timing and power rest on the kit's typical-only views, so those paths and
+the drop are estimates.
 
 | target | specification | 900 MHz | 1 GHz |
 |---|---|---|---|
-| core clock, tile | the grade's clock at SS with OCV | setup +33.0 ps at SS, hold +12.7 ps at FF, both modes (mlse_tile_vt) | setup +21.4 ps at SS, hold +19.8 ps at FF, both modes (mlse_tile_1g_vt) |
-| core clock, top | the grade's clock at SS with OCV | setup +25.0 ps at SS, hold +18.6 ps at FF, both modes (mlse_vt) | setup +4.2 ps at SS, hold +16.8 ps at FF, both modes (mlse_1g_vt; its slack checks pass, the run fails for the bench item) |
-| flat timing across the levels | met in both modes | setup +25.3 ps at SS, hold +12.7 ps at FF, both modes (own check) | setup +4.2 ps at SS, hold +16.8 ps at FF, both modes (own check) |
+| core clock, tile | the grade's clock at SS with OCV | setup +25.6 ps at SS, hold +18.9 ps at FF, both modes (mlse_tile_vt) | setup +20.3 ps at SS, hold +17.2 ps at FF, both modes (mlse_tile_1g_vt) |
+| core clock, top | the grade's clock at SS with OCV | setup +31.8 ps at SS, hold +18.7 ps at FF, both modes (mlse_vt) | setup +20.1 ps at SS, hold +17.5 ps at FF, both modes (mlse_1g_vt) |
+| flat timing across the levels | met in both modes | setup +24.9 ps at SS, hold +10.3 ps, both modes (own check) | setup +20.1 ps at SS, hold +17.2 ps, both modes (own check) |
 | payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | 7.25 per cycle, goal throughput_ratio 1.0 (mlse_1g_vt) |
-| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | tile: 7 runs on RTL and both netlists; top: 11 of 12 runs on RTL, both netlists and the assembled netlists, the 12th (`test=commit`) failing its CLEAR check (open) |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | tile 100% and 100%; top not measured (open, needs every bench run to pass) |
-| mutants | 26 of 30, 14 of 20 control | top 86.7% and 85%, tile 90% and 70% | tile 90% and 70%; top not judged (open, as coverage) |
-| tile cells | about 22,000 | 23,667 synthesized, 25,044 placed | 23,667 synthesized, 25,172 placed |
-| top cells | about 15,000 | 23,195 synthesized, 27,939 placed | 23,195 synthesized, 27,888 placed |
-| SLVT share | at most 32% at each level | tile 11.7%, top 4.3% | tile 18.4%, top 6.9% |
-| RVT share | at least 30% at each level | tile 86.2%, top 94.4% | tile 77.0%, top 90.9% |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +12.7 ps (tile), +18.6 ps (top) | worst hold +19.8 ps (tile), +16.8 ps (top) |
-| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0293 mW, top 1.076 and 1.047 mW | tile 0.0531 and 0.0456 mW, top 1.076 and 1.056 mW |
-| tile utilization | 59% routed | 59.5% | 59.2% |
+| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | the same, at 1 ns |
+| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | top 99.5% and 98.4%, tile 100% and 100% |
+| mutants | 26 of 30, 14 of 20 control | top 86.7% and 85%, tile 90% and 70% | top 86.7% and 85%, tile 90% and 70% |
+| tile cells | about 22,000 | 23,667 synthesized, 24,807 placed | 23,667 synthesized, 25,337 placed |
+| top cells | about 15,000 | 23,178 synthesized, 29,272 placed | 23,178 synthesized, 28,636 placed |
+| SLVT share | at most 32% at each level | tile 11.7%, top 10.8% | tile 18.3%, top 9.6% |
+| RVT share | at least 30% at each level | tile 86.1%, top 86.1% | tile 76.6%, top 87.6% |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +18.9 ps (tile), +18.7 ps (top) | worst hold +17.2 ps (tile), +17.5 ps (top) |
+| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0292 mW, top 1.079 and 1.068 mW | tile 0.0526 and 0.0457 mW, top 1.079 and 1.064 mW |
+| tile utilization | 59% routed | 59.2% | 59.5% |
 | channels between tiles | at most 10 um | 9.98 um | 9.98 um (the same tile pitch) |
 | outline | top 84,925 um²; tile from 59% | 84,925 and 5,803 um² | 84,925 um² (the same die) and 5,857.7 um² |
-| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.494% + 0.210%, VSS 1.790% + 0.194% | VDD 1.648% + 0.231%, VSS 1.977% + 0.232% |
-| power at the workload | reported | top 147.3 mW, of it 8 × 10.71 mW in the tiles | top 165.8 mW, of it 8 × 12.19 mW in the tiles |
+| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.497% + 0.224%, VSS 1.791% + 0.207% | VDD 1.650% + 0.237%, VSS 1.980% + 0.239% |
+| power at the workload | reported | top 147.2 mW, of it 8 × 10.63 mW in the tiles | top 166.4 mW, of it 8 × 12.23 mW in the tiles |
 | DRC, LVS | clean | clean at both levels | clean at both levels |
-| slew, capacitance, fanout | Liberty's limits | no violator at either level | no violator at either level |
-| scan | full, every chain shifts | 6 chains of the top (22,496 flops), 4 of the tile (2,425), each flushed | the same |
+| clock slew at TT | at most 60 ps (ASAP7) | top 34.6 ps, tile 24.2 ps | top 34.0 ps, tile 28.9 ps |
+| slew, capacitance, fanout | Liberty's limits | no violator at either level, the tiles' 100 ps input limit included | the same |
+| scan | full, every chain shifts | 6 chains of the top (22,487 flops), 4 of the tile (2,425), each flushed | the same |
 
 The SLVT and RVT shares come from the project's Vt mix check on the Vt ECO's
 databases; the top's TT leakage includes the SRAMs' 1.03 mW and leaves out
-the tiles, which are counted at their own level.
+the tiles, which are counted at their own level. The top's SLVT share rose
+from 4.3% (release run 5) to 10.8% with the input-edge repair's buffers.
 
 ### Closed design and Vt ECO
 
 The Vt ECO swaps LVT and SLVT cells with setup slack to spare back to RVT on
 the closed database, and changes nothing else: the frozen compare finds no
-cell moved, added or removed and no wire changed.
+cell moved, added or removed and no wire changed. At 1 GHz it keeps the
+cells on the tile's port paths, which the top times through the tile's
+views (DR-18).
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| run (release_run_5) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
-| setup at SS | +49.5 ps | +33.0 ps | +42.1 ps | +25.0 ps |
-| hold at FF | +12.7 ps | +12.7 ps | +18.6 ps | +18.6 ps |
-| SLVT, RVT share | 21.0%, 71.9% | 11.7%, 86.2% | 13.5%, 80.2% | 4.3%, 94.4% |
-| TT leakage | 0.0515 mW | 0.0293 mW | 1.076 mW | 1.047 mW |
-| of it in the top's own cells | | | 0.0408 mW | 0.0155 mW |
-| power at the workload | 10.97 mW | 10.71 mW | 147.5 mW | 147.3 mW |
-| cells resized | | 3,580 | | 3,968 |
+| 900 MHz run (release_run_7) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
+| setup at SS | +39.8 ps | +25.6 ps | +31.4 ps | +31.8 ps |
+| hold at FF | +18.9 ps | +18.9 ps | +18.7 ps | +18.7 ps |
+| SLVT, RVT share | 21.2%, 71.6% | 11.7%, 86.1% | 13.5%, 78.0% | 10.8%, 86.1% |
+| TT leakage | 0.0515 mW | 0.0292 mW | 1.079 mW | 1.068 mW |
+| of it in the top's own cells | | | 0.0435 mW | 0.0349 mW |
+| power at the workload | 10.89 mW | 10.63 mW | 147.3 mW | 147.2 mW |
+| cells resized | | 3,580 | | 2,386 |
+| 1 GHz run (release_run_7) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g | mlse_1g_vt |
+| setup at SS | +20.3 ps | +20.3 ps | +19.9 ps | +20.1 ps |
+| hold at FF | +17.4 ps | +17.2 ps | +17.7 ps | +17.5 ps |
+| SLVT, RVT share | 21.0%, 70.7% | 18.3%, 76.6% | 13.8%, 77.8% | 9.6%, 87.6% |
+| TT leakage | 0.0526 mW | 0.0457 mW | 1.079 mW | 1.064 mW |
+| of it in the top's own cells | | | 0.0437 mW | 0.0314 mW |
+| power at the workload | 12.32 mW | 12.23 mW | 166.5 mW | 166.4 mW |
+| cells resized | | 1,492 | | 2,815 |
 
 The Vt shares and the top's own-cell leakage come from the project's Vt mix
 script (`scripts/vt_mix.py`): on the Vt ECO's databases as part of
 `make checks`, and on the closed databases by hand (`make report-vt-LEVEL
 CHECK_STAGE=closed/final`) in the same folder.
 
-At 1 GHz the tile's Vt ECO keeps the cells on its port paths, which the
-top times through the tile's views (DR-18):
-
-| figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
-|---|---|---|---|---|
-| run (release_run_5) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g (fails: bench item, record) | mlse_1g_vt (fails: bench item, record) |
-| setup at SS | +21.7 ps | +21.4 ps | +3.9 ps | +4.2 ps |
-| hold at FF | +19.8 ps | +19.8 ps | +16.8 ps | +16.8 ps |
-| SLVT, RVT share | 21.4%, 70.6% | 18.4%, 77.0% | 13.5%, 80.3% | 6.9%, 90.9% |
-| TT leakage | 0.0531 mW | 0.0456 mW | 1.076 mW | 1.056 mW |
-| of it in the top's own cells | | | 0.0407 mW | 0.0232 mW |
-| power at the workload | 12.28 mW | 12.19 mW | 166.0 mW | 165.8 mW |
-| cells resized | | 1,624 | | 2,952 |
-
-The 1 GHz top's record check failed in run release_run_5 only because its
-setup slack moved from the recorded +31.7 ps to +3.9 ps with the new chain
-order's placement; runs/signoff.csv now holds the new slacks (timed again
-with `--only slack --record`).
-
 ## Status
 
-Closed, 900 MHz grade: release 1.1 (commit a3adda8, run release_run_5),
-after release 1.0 (commit a5cef8d, run release_run_3), and on main at
-2319a5e both top designs and the project's checks again (run eco_rule_900,
-with the tile's unchanged stages and sign-off runs taken from release run 6;
-not a clean build, and `make handoff` was not run there). That is the
-specification, interface and design review (DR-1 to DR-14, each with its
-test or run), the reference model, the RTL of both levels at full size, the
-top's self-checking bench (12 runs) and the tile's own bench (7 runs), the
-constraints of both modes at both levels, a flow whose stages repeat byte
-for byte at a fixed thread count, both levels through scan, clock tree,
-routing, repair ECO, Vt ECO and GDS with all four designs at SIGNOFF PASS,
-the Vt ECO with its own sign-off against the frozen closed design, the
-project's own checks on the same databases (flat timing across the levels
-included), and the hand-off views.
+Closed, both grades (run release_run_7 at 8c0fc0f): the specification,
+interface and design review (DR-1 to DR-19, each with its test or run), the
+reference model, the RTL of both levels at full size, the top's
+self-checking bench (12 runs) and the tile's own bench (7 runs), the
+constraints of both modes at both levels, one flow with settings per grade
+whose stages repeat byte for byte at a fixed thread count, both levels
+through scan, clock tree, routing, repair ECO, Vt ECO and GDS with all
+eight designs at SIGNOFF PASS, the Vt ECOs with their own sign-off against
+the frozen closed design under `--release`, the project's own checks on the
+same databases (flat timing across the levels included) but the one below,
+and the hand-off views of both grades. The 1 GHz grade's floorplan is
+frozen: the released die of 412.128 × 206.064 um with its pins and pin
+order, and tiles of 40.176 × 145.800 um (5,857.7 um²) at a pitch of
+50.160 um, with channels of 9.984 um. It is not in the grade's locked
+limits yet.
 
-Closed, 1 GHz grade: the lock and the grade as a setting of one flow, with
-its own build folder, settings, design files and sign-off configurations;
-the design review DR-15 to DR-19 (doc/design_review.rst); the loop trial on
-the released tile, which kept the RTL (runs/loop_trial_1g.rst); the tile,
-closed and after its Vt ECO, at SIGNOFF PASS (the Vt ECO under `--release`);
-the top, closed and after its Vt ECO, passing every timing, layout and
-power check at 1000 ps (setup +3.9 ps and +4.2 ps at SS, hold +16.8 ps at
-FF) but the bench item below; the hand-off views (`make GRADE=1g handoff`);
-and the project's checks but the assembled bench, flat timing included
-(run release_run_5). The grade's floorplan is frozen:
-the released die of 412.128 × 206.064 um with its pins and pin order, and
-tiles of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with
-channels of 9.984 um. It is not in the grade's locked limits yet.
+Open, both grades, listed in signoff/pending: the routed floorplan check
+(`check-routed-mlse` in `make checks`) finds the reorder buffer's bank 1
+with its pins facing east while the cells on its pins lie, on average,
+4.8 um west of its centre. The banks' shared write-data registers now stand
+between banks 0 and 1, so the bank's write-data wires pass the macro. Timing
+at the bank is met. The fix is in the floorplan (the bank's orientation, or
+a region for those registers) and needs both tops built again.
 
-Open, 1 GHz grade, listed in tb/pending: the locked top bench's
-`test=commit` run, which fails at 1 ns for the bench's own pacing (its
-traffic ends before the CLEAR that it sends over the 100 MHz ring is
-checked), and with it the top's bench, gate-level, coverage and mutant
-checks in `mlse_1g` and `mlse_1g_vt` (`SIGNOFF OPEN`, and `SIGNOFF FAIL`
-under `--release`) and the project's assembled bench (`gate_assembled`).
-The bench is locked, so it was not changed.
-
-Closed on main, flow: the DRT-1231 stops of the ECO route.
-flow/eco_access.py also lists nets whose wire's points on a pin lie in
-different global-route cells (commit 2319a5e). On release run 5's 1 GHz top
-it listed both nets at which that ECO had stopped. Every ECO of release run 6
-(both levels of both grades) and the 900 MHz top's ECO of run eco_rule_900
-routed in their first session. The 1 GHz top has not been built on main's
-RTL with the rule. flow/eco_route.sh still starts another session if the
-router stops.
-
-Open, 1 GHz grade, the bench item's fix: commit b1ecd94 on the branch
-`candidate` passes the locked bench at 1 ns (runs/release_run_6.rst), but
-its build failed `rtl` and `clocks` in all four top runs and the 1 GHz flat
-timing. Three things are needed before it can come to main: a synthesis
-whose flop names do not move with unrelated RTL edits (a trial that maps
-register arrays word by word before synthesis cut the `rtl` misses from 257
-to 161, all in the coefficient solver, and is not a fix yet), a check or
-repair of clock slew at TT at the top, and the 1 GHz reset path from the
-top's synchronizer into the east tiles, which the top's sign-off through the
-tile's views gave +11.5 ps and the flat view −35.7 ps.
-
-Open, 1 GHz grade, margins: the top's setup slack is +3.9 ps closed and
-+4.2 ps after its Vt ECO (worst paths from `u_feeder.request_address[0]_reg`
-into the seed queue's first slot), met but thin; the ECO repairs hold only.
-Open, checks: in run release_run_5 the assembled bench's Verilator build of
-the 1 GHz netlists failed once at link time on a loaded machine and built
-on the next two tries; the cause was not found (runs/release_run_5.rst).
-
-Closed, 900 MHz grade: flat timing across the levels, which failed by
-5.6 ps in run release_run_4 on the scan path from `u_tile7` to
-`scan_out[0]`; the block chains now end at `u_tile1` beside the scan ports
-(commit d2a2136), and the 900 MHz top's ECO, which in that placement left
-hold at −1.4 ps after its first route, repairs in a second pass (commit
-a3adda8). The DRT-1231 stop at `u_feeder.u_seeds.entry[11][7]_reg/SI` of
-earlier builds is gone from both grades' tops since commit 95d3272.
+Open, margins and method: the views leave out the tile's OCV derates, so
+only the flat check covers them (22.5 ps on the 1 GHz reset path in release
+run 6); hold in the views is timed at an ideal edge and was not examined at
+edges between that and 100 ps. In run release_run_5 the assembled bench's
+Verilator build of the 1 GHz netlists failed once at link time on a loaded
+machine and built on the next two tries; the cause was not found
+(runs/release_run_5.rst). It built at the first try in release runs 6 and 7.
 
 Open, none of it a sign-off item: the known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
@@ -254,8 +190,8 @@ grades), listed in doc/verification.rst; the limits of the hand-off checks
 read by no hand-off check, the merged GDS has no DRC or LVS beyond each
 level's sign-off run, and the LEF is not compared with the GDS), listed in
 doc/integration.rst. The top's cell count is over the plan's estimate,
-mostly from the coefficient unit's 24 products, the seed queue, scan and hold
-buffers (see the run records).
+mostly from the coefficient unit's 24 products, the seed queue, scan, hold
+buffers and the tile-input repair (see the run records).
 
 ## Using the repository
 
