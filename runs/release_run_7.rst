@@ -134,10 +134,21 @@ Worst paths after the Vt ECO, three endpoints each::
                              +18.2  u_feeder.u_queue.stage_word[55]_reg -> u_feeder.u_queue.g_slot[0].word[56]_reg
                              +18.2  u_reset.u_sync.first_stage_reg -> u_reset.u_sync.q_reg
    mlse_tile_vt setup func SS +25.6 u_acs.chosen[23]_reg -> u_branch.branch[42]_reg
+                             +33.2  u_acs.chosen[23]_reg -> u_branch.branch[41]_reg
+                             +34.5  u_acs.chosen[23]_reg -> u_branch.branch[40]_reg
+             setup shift SS  +5564.0 smp_load -> u_window_gate.u_icg
              hold func FF    +18.9  u_output.collect[48]_reg -> u_output.collect[19]_reg
+                             +19.4  u_survivor.survivor[29]_reg -> u_output.res_word[57]_reg
+                             +19.4  u_survivor.survivor[31]_reg -> u_output.res_word[50]_reg
    mlse_tile_1g_vt setup SS  +20.3  smp_word[36] -> word[36]_reg
                              +27.0  u_coef.slope3[7]_reg -> u_base.partial[87]_reg
+                             +29.5  smp_word[6] -> word[6]_reg
+             setup shift SS  +5660.3 smp_word[36] -> word[36]_reg
              hold func FF    +17.2  u_base.partial[68]_reg -> u_coef.history[300]_reg
+                             +19.2  u_output.line[123]_reg -> u_output.line[78]_reg
+                             +19.4  u_sample.term[9]_reg -> u_coef.p1_alpha_low[1]_reg
+
+The shift mode's setup is given by its worst endpoint alone.
 
 Flat timing across the levels (``make checks``, both netlists with
 sign-off's parasitics for every copy)::
@@ -196,16 +207,18 @@ failed in both grades::
 
    FAIL macros: u_reorder.u_buffer.g_bank\[1\].u_sram.u_macro pins face east, away from their logic
 
-The reorder buffer's four banks share one write-data bus. Its source
-registers now stand at x = 229 to 251 um (mean 237 um), between bank 0 and
-bank 1, where in release run 6 they stood at 229 to 236 um. Bank 1
-(x = 238.4 to 246.8 um, mirrored so that its pins face east) then has the
-mean of the cells on its pins at 237.8 um, west of its centre at 242.6 um,
-and its write-data hold buffers at 228.7 um, so those wires pass the macro.
-The check is right about the layout. Timing at the bank is met (setup
-+37.9 ps at 900 MHz). The fix is in the floorplan (the bank's orientation,
-or a placement region for the write-data registers) and needs both tops
-built again, so it is listed in tb/pending for the next build.
+The reorder buffer's four banks share one write-data bus, and the floorplan
+places its logic in the row's middle channel, between banks 1 and 2, with
+banks 0 and 1 mirrored so that their pins face east. In this run the last
+logic gates ahead of the write data (behind their hold buffers) stand at
+x = 229 to 251 um (mean 237 um), mostly between banks 0 and 1, where in
+release run 6 they stood at 229 to 236 um. Bank 1 (x = 238.4 to 246.8 um)
+then has the mean of the cells on its pins at 237.8 um, west of its centre
+at 242.6 um, and its write-data hold buffers at 228.7 um, so those wires
+pass the macro. The check is right about the layout, and the top's timing
+is met all the same. The fix is in the floorplan (a placement region for
+that logic in the middle channel, or the bank's orientation) and needs both
+tops built again, so it is listed in signoff/pending for the next build.
 
 Not done in this run: the tiles' figures were not recorded again (their
 record items passed), and hold in the views at an edge between the ideal

@@ -168,10 +168,11 @@ limits yet.
 Open, both grades, listed in signoff/pending: the routed floorplan check
 (`check-routed-mlse` in `make checks`) finds the reorder buffer's bank 1
 with its pins facing east while the cells on its pins lie, on average,
-4.8 um west of its centre. The banks' shared write-data registers now stand
-between banks 0 and 1, so the bank's write-data wires pass the macro. Timing
-at the bank is met. The fix is in the floorplan (the bank's orientation, or
-a region for those registers) and needs both tops built again.
+4.8 um west of its centre. The logic ahead of the banks' shared write data
+now stands mostly between banks 0 and 1 rather than in the row's middle
+channel, so the bank's write-data wires pass the macro. The top's timing is
+met all the same. The fix is in the floorplan (a placement region for that
+logic, or the bank's orientation) and needs both tops built again.
 
 Open, margins and method: the views leave out the tile's OCV derates, so
 only the flat check covers them (22.5 ps on the 1 GHz reset path in release
