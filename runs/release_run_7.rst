@@ -218,7 +218,7 @@ at 242.6 um, and its write-data hold buffers at 228.7 um, so those wires
 pass the macro. The check is right about the layout, and the top's timing
 is met all the same. The fix is in the floorplan (a placement region for
 that logic in the middle channel, or the bank's orientation) and needs both
-tops built again, so it is listed in signoff/pending for the next build.
+tops built again, so it is listed in tb/pending for the next build.
 
 Not done in this run: the tiles' figures were not recorded again (their
 record items passed), and hold in the views at an edge between the ideal

@@ -24,9 +24,9 @@ signed off side by side. All eight designs (tile and top of each grade, each
 closed and after the Vt ECO, the ECOs under `--release`) gave SIGNOFF PASS,
 the tops after their figures were recorded again (below). `make checks` and
 `make GRADE=1g checks` passed every check but one, the routed floorplan
-check of the top, which is open in both grades (signoff/pending), and
+check of the top, which is open in both grades (tb/pending), and
 `make handoff` built every view of both grades. Later commits on main
-change only records, documents, signoff/pending and the recorded figures
+change only records, documents, tb/pending and the recorded figures
 (runs/signoff.csv), so the figures below are those of 8c0fc0f.
 
 The four top designs first failed only `record`: the repair that now holds
@@ -165,7 +165,7 @@ order, and tiles of 40.176 × 145.800 um (5,857.7 um²) at a pitch of
 50.160 um, with channels of 9.984 um. It is not in the grade's locked
 limits yet.
 
-Open, both grades, listed in signoff/pending: the routed floorplan check
+Open, both grades, listed in tb/pending: the routed floorplan check
 (`check-routed-mlse` in `make checks`) finds the reorder buffer's bank 1
 with its pins facing east while the cells on its pins lie, on average,
 4.8 um west of its centre. The logic ahead of the banks' shared write data
