@@ -433,9 +433,14 @@ reads the output errors. The ring station sits at the west end, beside the
 west-edge pins. Standard-cell rows exist only in the strip and inside the
 tiles, so the placer cannot fill the channels between tiles.
 
-The SRAMs have their pins on one vertical edge on M4. In each buffer the west
-half is placed FN and the east half N, so every pin edge faces its own
-buffer's logic, with a 12 um channel in front of it.
+The SRAMs have their pins on one vertical edge on M4, and each pin edge faces
+the logic on its pins, with a 12 um channel in front of it. In the sample
+buffer the west half is placed FN and the east half N, facing the buffer's
+logic in the middle of its row. The reorder buffer takes its write data,
+addresses and enables from the gather, west of its row, so its first bank is
+placed FN and the other three N: the first two banks face the channel between
+them, where that write logic stands, and the last two face west toward it.
+Every write-mask input, held high, has its own tie cell beside its pin.
 
 Sizes
 ~~~~~

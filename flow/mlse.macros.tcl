@@ -33,16 +33,20 @@ foreach row [[ord::get_db_block] getRows] {
   }
 }
 
-# Place each buffer's SRAMs in a row, the west half in FN with pins east and
-# the east half in N with pins west, so that every pin edge faces the
-# buffer's own logic in the middle of its row, with a channel beside it. The
-# sample buffer lies west of the centre and the reorder buffer east of it.
-proc place_row {masters x y} {
+# Place each buffer's SRAMs in a row, each in FN with pins east or in N with
+# pins west, so that every pin edge faces the logic on its pins, with a
+# channel beside it. The sample buffer lies west of the centre, its west half
+# in FN and its east half in N, facing its logic in the middle of the row. The
+# reorder buffer lies east of the centre and takes its write data, addresses
+# and enables from the gather, west of its row: its first bank is in FN and
+# the other three in N, so that the first two face the channel between them,
+# where that write logic stands, and the last two face west toward it.
+proc place_row {masters x y orients} {
   set pitch 0.048
   set count [llength $masters]
   for {set index 0} {$index < $count} {incr index} {
     set inst [lindex $masters $index]
-    set orient [expr {$index < $count / 2 ? "MY" : "R0"}]
+    set orient [lindex $orients $index]
     place_fixed $inst [expr {round($x / $pitch) * $pitch}] $y $orient
     set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + [setting sram_channel]}]
   }
@@ -60,6 +64,6 @@ proc row_width {masters} {
 set sram_y [expr {ceil([setting core_margin_y] / 0.048) * 0.048}]
 set centre [expr {$die_width / 2}]
 set samples [instances_of fakeram_256x64]
-place_row $samples [expr {$centre - [setting centre_gap] - [row_width $samples]}] $sram_y
+place_row $samples [expr {$centre - [setting centre_gap] - [row_width $samples]}] $sram_y {MY MY R0 R0}
 set results [instances_of fakeregfile_128x64]
-place_row $results [expr {$centre + [setting centre_gap]}] $sram_y
+place_row $results [expr {$centre + [setting centre_gap]}] $sram_y {MY R0 R0 R0}

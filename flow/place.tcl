@@ -5,6 +5,27 @@ source [file join [file dirname [info script]] stage.tcl]
 read_db $build_dir/stitched.odb
 load_flow_timing
 
+# Give each input held at a constant its own tie cell beside it. Synthesis
+# maps every constant of a kind to one cell, which in the top drives the write
+# masks of all four reorder banks along their row. The scan stitch has by now
+# removed the ties that held scan outputs low.
+foreach {kind port} {TIEHI H TIELO L} {
+  set cell ${kind}x1_ASAP7_75t_[flop_tag]
+  set shared 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      set net [[$inst findITerm $port] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+        set shared 1
+      }
+    }
+  }
+  if {$shared} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+  }
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
 estimate_parasitics -placement
