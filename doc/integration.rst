@@ -52,6 +52,11 @@ and the FF view with an ideal edge, so that setup and hold both err on the
 safe side. Each data input of a view also carries a ``max_transition`` of
 100 ps, so your repair and your sign-off hold the drivers to that edge.
 Inside the block, the tile's inputs are held to it in the same way.
+``make checks`` (``check-view-edges-mlse_tile`` and ``check-view-edges-mlse``)
+times hold at FF from each data input of each routed level at edges of 0, 25,
+50, 75 and 100 ps, and fails if any of these edges leaves an input less hold
+slack than the ideal edge that the FF view is timed at; the edges between
+these five are not timed.
 
 The pin table has one line per signal pin: name, edge, order along the edge
 (from 0, west to east on the south edge and south to north on the west

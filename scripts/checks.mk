@@ -21,11 +21,12 @@ RELEASED_PERIOD_PS := $(shell awk '$$1 == "period_ps" { value = $$2 } END { prin
 .PHONY: checks check-scan-mlse_tile check-scan-mlse \
   check-four-state check-flat-timing check-flat-timing-routed check-flat-timing-placed check-ir \
   check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants \
-  test-checks-bad test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
+  test-view-edges-bad test-checks-bad test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
   test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad test-eco-access-bad
 
 checks: check-scan-mlse_tile check-scan-mlse check-four-state check-vt-mlse_tile check-vt-mlse check-flat-timing check-ir \
-  check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants check-routed-mlse_tile check-routed-mlse
+  check-gate-assembled check-pin-order check-handoff-sdc check-gate-mutants check-routed-mlse_tile check-routed-mlse \
+  check-view-edges-mlse_tile check-view-edges-mlse
 
 # expect_failure NAME,PATTERN,COMMAND: pass only when the command fails and prints PATTERN
 expect_failure = @echo "[checks] $(1) on a bad input"; mkdir -p $(CHECK_LOGS); \
@@ -82,6 +83,14 @@ check-gate-assembled:
 	$(PYTHON) scripts/gate_assembled.py --build-root $(B) --design $(TOP_DESIGN) --period-ns $(PERIOD_NS) \
 	  --build $(CHECK_DIR)/gate_assembled --jobs $(CHECK_JOBS)
 
+# Hold at each data input of the routed level at FF, at edges up to the views'
+# limit, against the ideal edge that its FF view is written at
+check-view-edges-%: $(B)/%/final.odb
+	@mkdir -p $(CHECK_DIR)/view_edges
+	$($*_ENV) EDGE_REPORT=$(CHECK_DIR)/view_edges/$*.txt $(OPENROAD) -no_init -exit scripts/view_edge_hold.tcl \
+	  > $(CHECK_DIR)/view_edges/$*.log 2>&1 || { tail -5 $(CHECK_DIR)/view_edges/$*.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(CHECK_DIR)/view_edges/$*.log
+
 # Hand-off pin order and integrator constraints
 check-pin-order: $(B)/mlse/handoff/mlse.pins.csv
 	$(PYTHON) scripts/check_pin_order.py --pins $<
@@ -91,7 +100,7 @@ check-handoff-sdc: $(B)/mlse/handoff/mlse.func.sdc $(B)/mlse/handoff/mlse.shift.
 	  --period-ps $(PERIOD_PS) --build $(CHECK_DIR)/handoff_sdc --jobs $(CHECK_JOBS)
 
 # Each check must fail once on a bad input
-test-checks-bad: test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
+test-checks-bad: test-view-edges-bad test-scan-bad test-four-state-bad test-vt-bad test-flat-timing-bad test-ir-bad \
   test-gate-assembled-bad test-pin-order-bad test-handoff-sdc-bad test-gate-mutants-bad test-eco-access-bad
 
 test-scan-bad:
@@ -104,6 +113,13 @@ test-scan-bad:
 	$(call expect_failure,scan_no_enable,the pattern never leaves the chain,\
 	  $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_shift_bad/no_enable.v --top no_enable \
 	  --build $(CHECK_DIR)/scan_no_enable --jobs $(CHECK_JOBS))
+
+# A view claimed at the limit edge: the ideal edge gives less hold slack
+test-view-edges-bad: $(RELEASED_BUILD)/mlse_tile/final.odb
+	$(call expect_failure,view_edges_at_limit,FAIL view edges,\
+	  BUILD_DIR=$(RELEASED_BUILD)/mlse_tile SETTINGS=flow/mlse_tile.cfg NUM_CORES=1 BLOCKS_DIR=$(RELEASED_BUILD) \
+	  SDC_FUNC=constraints/mlse_tile.func.sdc SDC_SHIFT=constraints/mlse_tile.shift.sdc VIEW_EDGE=100 \
+	  EDGE_REPORT=$(CHECK_DIR)/view_edges_bad.txt $(OPENROAD) -no_init -exit scripts/view_edge_hold.tcl)
 
 test-four-state-bad:
 	$(call expect_failure,four_state_x_inputs,X on ring_out_valid,\
