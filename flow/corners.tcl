@@ -11,10 +11,10 @@ proc read_flow_constraints {} {
   set_false_path -setup -from $enable
 }
 
-# Load SS for setup and FF for hold in one session
-proc load_corner_timing {} {
-  define_corners SS FF
-  foreach corner {SS FF} {
+# Load SS for setup and FF for hold in one session, or the corners named
+proc load_corner_timing {{corners {SS FF}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [liberty_files $corner] {
       read_liberty -corner $corner $lib
     }

@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] corners.tcl]
 # The routed level, or the routed ECO of the pass before (flow/eco_stage.sh)
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {SS FF}}]
 read_db $build_dir/$input.odb
-load_corner_timing
+load_corner_timing $corners
 read_tree_constraints
 
 set reports $build_dir/reports
@@ -21,11 +22,30 @@ foreach {layer adjustment} [setting route_adjustment] {
 
 # Time the routed wires as sign-off does, on the parasitics extracted in a
 # session of their own
-foreach corner {SS FF} {
+foreach corner $corners {
   read_spef -corner $corner $build_dir/$input.spef
 }
-report_corners [expr {$pass == 1 ? "eco_before" : "eco_pass${pass}_before"}]
-set before [dict create setup_ps [worst_slack SS max] hold_ps [worst_slack FF min]]
+if {$corners eq "FF"} {
+  # The port pass (flow/eco_stage.sh): FF alone, as sign-off times each
+  # corner in a session of its own. The port delays count from the register
+  # nearest the clock's mean arrival, which with both corners loaded is the
+  # register nearest it at both, and can stand beside a port path's own
+  # register while the one of FF alone does not. Repair only if this session
+  # finds hold that the session of both corners did not.
+  set hold [worst_slack FF min]
+  set previous $::env(ECO_PREVIOUS_HOLD)
+  if {$hold >= [setting hold_margin] || $hold >= $previous - 0.5} {
+    puts [format "ECO: hold at FF alone %.1f ps, with both corners %.1f ps: no port pass" $hold $previous]
+    exit 3
+  }
+  puts [format "ECO: hold at FF alone %.1f ps, with both corners %.1f ps: port pass" $hold $previous]
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build_dir/reports/eco_pass${pass}_before_hold.rpt
+  set before [dict create setup_ps [worst_slack FF max] hold_ps $hold]
+} else {
+  report_corners [expr {$pass == 1 ? "eco_before" : "eco_pass${pass}_before"}]
+  set before [dict create setup_ps [worst_slack SS max] hold_ps [worst_slack FF min]]
+}
 
 # Where every instance stands and what it is, to find what the repair changed
 proc instance_states {} {
