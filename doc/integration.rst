@@ -9,10 +9,10 @@ Views
 -----
 
 The views are those of the Vt ECO of each level, which is the design that
-is signed off. Release 1.0 is the 900 MHz grade at commit a5cef8d, signed
-off by run ``release_run_3``: take its views from a build of that commit.
-The 1 GHz grade is not signed off yet (see the README), so its views are
-for trial integration only.
+is signed off. Release 1.2 is both grades at commit c8d8f27, signed off by
+run ``release_run_9``: take the views of either grade from a build of that
+commit. Release 1.0 (commit a5cef8d, run ``release_run_3``) was the
+900 MHz grade alone.
 
 ``make handoff`` builds every view of the 900 MHz grade from the repository,
 the tile first, and ``make handoff GRADE=1g`` those of the 1 GHz grade under

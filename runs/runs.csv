@@ -90,3 +90,11 @@ release_run_7,mlse_tile_1g,signoff,20.3,0.0,17.4,0,0,3318.7,25337,8c0fc0f
 release_run_7,mlse_tile_1g,signoff_vt,20.3,0.0,17.2,0,0,3318.7,25337,8c0fc0f
 release_run_7,mlse_1g,signoff,19.9,0.0,17.7,0,0,3666.0,28636,8c0fc0f
 release_run_7,mlse_1g,signoff_vt,20.1,0.0,17.5,0,0,3666.0,28636,8c0fc0f
+release_run_9,mlse_tile,signoff,39.8,0.0,18.9,0,0,3271.4,24807,c8d8f27
+release_run_9,mlse_tile,signoff_vt,25.6,0.0,18.9,0,0,3271.4,24807,c8d8f27
+release_run_9,mlse,signoff,63.6,0.0,20.0,0,0,3699.3,29155,c8d8f27
+release_run_9,mlse,signoff_vt,63.6,0.0,19.9,0,0,3699.3,29155,c8d8f27
+release_run_9,mlse_tile_1g,signoff,20.3,0.0,17.4,0,0,3318.7,25337,c8d8f27
+release_run_9,mlse_tile_1g,signoff_vt,20.3,0.0,17.2,0,0,3318.7,25337,c8d8f27
+release_run_9,mlse_1g,signoff,33.1,0.0,17.1,0,0,3671.3,28826,c8d8f27
+release_run_9,mlse_1g,signoff_vt,33.1,0.0,18.7,0,0,3671.3,28826,c8d8f27

@@ -2,20 +2,20 @@ name,figure,value
 mlse,bench_cycles,23689
 mlse,bench_payload_per_cycle,7.25
 mlse,bench_survivor_depth,24
-mlse,cell_area_um2,3715.86
+mlse,cell_area_um2,3699.31
 mlse,core_area_um2,83836.2
 mlse,die_area_um2,84924.7
 mlse,excepted_endpoints,384
 mlse,exceptions,14
-mlse,hold_slack_ns,0.018699
+mlse,hold_slack_ns,0.020006
 mlse,max_delays_ns,1.111
 mlse,period_ns,1.111
-mlse,power_mw,147.263
-mlse,setup_slack_ns,0.031448
+mlse,power_mw,147.14
+mlse,setup_slack_ns,0.06363
 mlse,synth_cells,23178
 mlse,throughput_ratio,1
 mlse,timed_endpoints,15582
-mlse,wire_length_um,246840
+mlse,wire_length_um,245367
 mlse_1g,bench_cycles,23769
 mlse_1g,bench_payload_per_cycle,7.25
 mlse_1g,bench_survivor_depth,24
@@ -113,17 +113,17 @@ mlse_tile_vt,wire_length_um,110298
 mlse_vt,bench_cycles,23689
 mlse_vt,bench_payload_per_cycle,7.25
 mlse_vt,bench_survivor_depth,24
-mlse_vt,cell_area_um2,3715.86
+mlse_vt,cell_area_um2,3699.31
 mlse_vt,core_area_um2,83836.2
 mlse_vt,die_area_um2,84924.7
 mlse_vt,excepted_endpoints,384
 mlse_vt,exceptions,14
-mlse_vt,hold_slack_ns,0.018699
+mlse_vt,hold_slack_ns,0.019887
 mlse_vt,max_delays_ns,1.111
 mlse_vt,period_ns,1.111
-mlse_vt,power_mw,147.181
-mlse_vt,setup_slack_ns,0.031796
+mlse_vt,power_mw,147.101
+mlse_vt,setup_slack_ns,0.06363
 mlse_vt,synth_cells,23178
 mlse_vt,throughput_ratio,1
 mlse_vt,timed_endpoints,15582
-mlse_vt,wire_length_um,246840
+mlse_vt,wire_length_um,245367

@@ -12,61 +12,53 @@ coefficient unit (Levinson solve over blocks of 65,536 errors) and a
 register-ring station; the tile, `mlse_tile`, is hardened once and placed
 eight times.
 
-![routed top](runs/release_run_7_top.png)
+![routed top](runs/release_run_9_top.png)
 
-The 900 MHz top of run release_run_7 at 8c0fc0f; the 1 GHz top of the same
-run is runs/release_run_7_top_1g.png.
+The 900 MHz top of run release_run_9 at c8d8f27; the 1 GHz top of the same
+run is runs/release_run_9_top_1g.png.
 
-**Both grades are signed off at commit 8c0fc0f by run `release_run_7`
-(runs/release_run_7.rst).** From a clean checkout of 8c0fc0f with an empty
-build folder, both grades were built to GDS, the Vt ECOs included, and
-signed off side by side. All eight designs (tile and top of each grade, each
-closed and after the Vt ECO, the ECOs under `--release`) gave SIGNOFF PASS,
-the tops after their figures were recorded again (below). `make checks` and
-`make GRADE=1g checks` passed every check but one, the routed floorplan
-check of the top, which is open in both grades (tb/pending), and
-`make handoff` built every view of both grades. Later commits on main
-change only records, documents, tb/pending and the recorded figures
-(runs/signoff.csv), so the figures below are those of 8c0fc0f.
+**Release 1.2 is commit c8d8f27, with both grades signed off by run
+`release_run_9` (runs/release_run_9.rst).** From a clean checkout of
+c8d8f27 with an empty build folder, both grades were built to GDS, the Vt
+ECOs included, and signed off side by side. All eight designs (tile and top
+of each grade, each closed and after the Vt ECO, the ECOs under
+`--release`) gave SIGNOFF PASS, `make checks` and `make GRADE=1g checks`
+passed every check (the 900 MHz checks on a second run: the first read the
+`mlse_vt` report while that run was still writing it, and `check-ir` failed
+for want of it), and `make handoff` built every view of both grades.
+The 900 MHz top's setup moved beyond the record's 2% (+31.4 to +63.6 ps),
+so its two designs' figures were recorded in that run (runs/signoff.csv),
+as the run record describes. Later commits on main change only records,
+documents and tb/pending, so the figures below are those of c8d8f27.
 
-The four top designs first failed only `record`: the repair that now holds
-the tiles' inputs to the views' edge (below) added about 800 buffers to the
-900 MHz top and 710 to the 1 GHz one, and the cell area moved 3.6% and 2.6%
-from runs/signoff.csv. The figures of those four designs were recorded
-again from runs of the same databases (`--only ... --record`), and the four
-full runs were repeated on the same databases.
+**Since release run 7** (commit 8c0fc0f, runs/release_run_7.rst, which
+signed off all eight designs with the routed floorplan check open) main
+has taken three changes:
 
-**Since release 1.1** (commit a3adda8, run `release_run_5`) main has taken
-the design change that lets the locked bench pass at 1 ns and three flow
-changes that release run 6 (runs/release_run_6.rst) showed were needed:
-
-- a7a7b09: COMMIT's BUSY falls once the core has taken the set, so the
-  locked bench's `test=commit` passes at 1 ns (3,868 of 4,000 beats sent at
-  its CLEAR check) and at 1.111 ns (3,830). The 1 GHz rows left tb/pending.
-- 42c7229: synthesis names every flop after its RTL register (register
-  arrays mapped word by word ahead of `synth`, state machines kept in their
-  RTL encoding, flops named before the purge), so the `rtl` check no longer
-  fails on an unrelated RTL edit (257 unmatched flops in release run 6).
-- bc612e0: the top's clock-tree stage splits register leaves wider than
-  40 um, which kept sign-off's TT clock slew under its 60 ps limit (71 and
-  97 ps in release run 6).
-- 8c0fc0f: the tile's views are timed with a 100 ps edge at every data
-  input at SS and TT, and the written Liberty limits each data input to that
-  edge, so the top's repair and sign-off hold its drivers to it. The 1 GHz
-  flat timing, which failed by 35.7 ps on the core reset into `u_tile7` in
-  release run 6, passed at +20.1 ps.
-
-Before that, main took 823048f (markup of the documents) and 2319a5e (the
-ECO's pin-access list takes up wires whose points on a pin lie across a
-global-route cell line, runs/eco_access.rst). Every ECO of release run 7
-routed in its first session.
+- eea93f8: the reorder buffer's bank 1 faces the channel that it shares
+  with bank 0, where the write logic from the gather stands, and each tied
+  input gets its own tie cell. The routed floorplan check, open in release
+  run 7, passes in both grades, and the tops gained 32.2 ps (900 MHz) and
+  13.2 ps (1 GHz) of setup.
+- 2d3b32f: `check-view-edges-LEVEL` times hold at every data input at
+  edges up to the views' 100 ps limit against the ideal edge at which the
+  FF view is written, so the FF views' scalar hold arcs are examined.
+- c8d8f27: the ECO ends with a pass that times FF alone, as sign-off does.
+  In release run 8 (2d3b32f) the 900 MHz top's hold on
+  `eq_valid -> u_feeder.u_queue.stage_valid_reg` read +18.8 ps in the ECO's
+  session of both corners, +2.0 ps at sign-off and -14.0 ps in the flat
+  check, because the port delays count from the register nearest the
+  clock's mean arrival at the corners loaded. The pass found -0.5 ps there
+  in release run 9 and repaired it (flat hold +10.7 ps on that path).
 
 **Release 1.1 is commit a3adda8**, signed off by run `release_run_5`
 (runs/release_run_5.rst): the 900 MHz grade in full and the 1 GHz tile,
 with the 1 GHz top open for the locked bench's `test=commit`. **Release 1.0
 is commit a5cef8d**, the 900 MHz grade alone, signed off by run
-`release_run_3` (runs/release_run_3.rst). The flow repeats byte for byte at
-a fixed thread count.
+`release_run_3` (runs/release_run_3.rst). Release runs 6 and 7
+(runs/release_run_6.rst, runs/release_run_7.rst) record the changes between
+release 1.1 and release run 7. The flow repeats byte for byte at a fixed
+thread count.
 
 The RTL was frozen at commit f235556 and serves both grades. The 900 MHz
 outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
@@ -79,7 +71,7 @@ no function, and by the end of COMMIT's BUSY (commit a7a7b09).
 
 ## Targets and results
 
-Both columns are run `release_run_7` at commit 8c0fc0f (runs/release_run_7.rst),
+Both columns are run `release_run_9` at commit c8d8f27 (runs/release_run_9.rst),
 a clean build of both grades with the project's checks on the same
 databases. runs/runs.csv and the records beside it give every run. SRAM
 timing and power rest on the kit's typical-only views, so those paths and
@@ -88,32 +80,33 @@ the drop are estimates.
 | target | specification | 900 MHz | 1 GHz |
 |---|---|---|---|
 | core clock, tile | the grade's clock at SS with OCV | setup +25.6 ps at SS, hold +18.9 ps at FF, both modes (mlse_tile_vt) | setup +20.3 ps at SS, hold +17.2 ps at FF, both modes (mlse_tile_1g_vt) |
-| core clock, top | the grade's clock at SS with OCV | setup +31.8 ps at SS, hold +18.7 ps at FF, both modes (mlse_vt) | setup +20.1 ps at SS, hold +17.5 ps at FF, both modes (mlse_1g_vt) |
-| flat timing across the levels | met in both modes | setup +24.9 ps at SS, hold +10.3 ps, both modes (own check) | setup +20.1 ps at SS, hold +17.2 ps, both modes (own check) |
+| core clock, top | the grade's clock at SS with OCV | setup +63.6 ps at SS, hold +19.9 ps at FF, both modes (mlse_vt) | setup +33.1 ps at SS, hold +18.7 ps at FF, both modes (mlse_1g_vt) |
+| flat timing across the levels | met in both modes | setup +25.6 ps at SS, hold +8.7 ps, both modes (own check) | setup +14.1 ps at SS, hold +5.0 ps, both modes (own check) |
 | payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | 7.25 per cycle, goal throughput_ratio 1.0 (mlse_1g_vt) |
 | bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | the same, at 1 ns |
 | coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | top 99.5% and 98.4%, tile 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | top 86.7% and 85%, tile 90% and 70% | top 86.7% and 85%, tile 90% and 70% |
 | tile cells | about 22,000 | 23,667 synthesized, 24,807 placed | 23,667 synthesized, 25,337 placed |
-| top cells | about 15,000 | 23,178 synthesized, 29,272 placed | 23,178 synthesized, 28,636 placed |
-| SLVT share | at most 32% at each level | tile 11.7%, top 10.8% | tile 18.3%, top 9.6% |
-| RVT share | at least 30% at each level | tile 86.1%, top 86.1% | tile 76.6%, top 87.6% |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +18.9 ps (tile), +18.7 ps (top) | worst hold +17.2 ps (tile), +17.5 ps (top) |
-| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0292 mW, top 1.079 and 1.068 mW | tile 0.0526 and 0.0457 mW, top 1.079 and 1.064 mW |
+| top cells | about 15,000 | 23,178 synthesized, 29,155 placed | 23,178 synthesized, 28,826 placed |
+| SLVT share | at most 32% at each level | tile 11.7%, top 12.3% | tile 18.3%, top 11.2% |
+| RVT share | at least 30% at each level | tile 86.1%, top 83.5% | tile 76.6%, top 84.9% |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +18.9 ps (tile), +19.9 ps (top) | worst hold +17.2 ps (tile), +18.7 ps (top) |
+| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0292 mW, top 1.079 and 1.073 mW | tile 0.0526 and 0.0457 mW, top 1.079 and 1.069 mW |
 | tile utilization | 59% routed | 59.2% | 59.5% |
 | channels between tiles | at most 10 um | 9.98 um | 9.98 um (the same tile pitch) |
 | outline | top 84,925 um²; tile from 59% | 84,925 and 5,803 um² | 84,925 um² (the same die) and 5,857.7 um² |
-| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.497% + 0.224%, VSS 1.791% + 0.207% | VDD 1.650% + 0.237%, VSS 1.980% + 0.239% |
-| power at the workload | reported | top 147.2 mW, of it 8 × 10.63 mW in the tiles | top 166.4 mW, of it 8 × 12.23 mW in the tiles |
+| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.498% + 0.224%, VSS 1.788% + 0.207% | VDD 1.652% + 0.237%, VSS 1.980% + 0.239% |
+| power at the workload | reported | top 147.1 mW, of it 8 × 10.63 mW in the tiles | top 166.4 mW, of it 8 × 12.23 mW in the tiles |
 | DRC, LVS | clean | clean at both levels | clean at both levels |
-| clock slew at TT | at most 60 ps (ASAP7) | top 34.6 ps, tile 24.2 ps | top 34.0 ps, tile 28.9 ps |
+| clock slew at TT | at most 60 ps (ASAP7) | top 32.5 ps, tile 24.2 ps | top 33.8 ps, tile 28.9 ps |
 | slew, capacitance, fanout | Liberty's limits | no violator at either level, the tiles' 100 ps input limit included | the same |
 | scan | full, every chain shifts | 6 chains of the top (22,487 flops), 4 of the tile (2,425), each flushed | the same |
 
 The SLVT and RVT shares come from the project's Vt mix check on the Vt ECO's
 databases; the top's TT leakage includes the SRAMs' 1.03 mW and leaves out
 the tiles, which are counted at their own level. The top's SLVT share rose
-from 4.3% (release run 5) to 10.8% with the input-edge repair's buffers.
+from 4.3% (release run 5) to 10.8% (release run 7) with the input-edge
+repair's buffers, and is 12.3% in release run 9.
 
 ### Closed design and Vt ECO
 
@@ -125,22 +118,22 @@ views (DR-18).
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| 900 MHz run (release_run_7) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
-| setup at SS | +39.8 ps | +25.6 ps | +31.4 ps | +31.8 ps |
-| hold at FF | +18.9 ps | +18.9 ps | +18.7 ps | +18.7 ps |
-| SLVT, RVT share | 21.2%, 71.6% | 11.7%, 86.1% | 13.5%, 78.0% | 10.8%, 86.1% |
-| TT leakage | 0.0515 mW | 0.0292 mW | 1.079 mW | 1.068 mW |
-| of it in the top's own cells | | | 0.0435 mW | 0.0349 mW |
-| power at the workload | 10.89 mW | 10.63 mW | 147.3 mW | 147.2 mW |
-| cells resized | | 3,580 | | 2,386 |
-| 1 GHz run (release_run_7) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g | mlse_1g_vt |
-| setup at SS | +20.3 ps | +20.3 ps | +19.9 ps | +20.1 ps |
-| hold at FF | +17.4 ps | +17.2 ps | +17.7 ps | +17.5 ps |
-| SLVT, RVT share | 21.0%, 70.7% | 18.3%, 76.6% | 13.8%, 77.8% | 9.6%, 87.6% |
-| TT leakage | 0.0526 mW | 0.0457 mW | 1.079 mW | 1.064 mW |
-| of it in the top's own cells | | | 0.0437 mW | 0.0314 mW |
+| 900 MHz run (release_run_9) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
+| setup at SS | +39.8 ps | +25.6 ps | +63.6 ps | +63.6 ps |
+| hold at FF | +18.9 ps | +18.9 ps | +20.0 ps | +19.9 ps |
+| SLVT, RVT share | 21.2%, 71.6% | 11.7%, 86.1% | 13.6%, 77.8% | 12.3%, 83.5% |
+| TT leakage | 0.0515 mW | 0.0292 mW | 1.079 mW | 1.073 mW |
+| of it in the top's own cells | | | 0.0437 mW | 0.0395 mW |
+| power at the workload | 10.89 mW | 10.63 mW | 147.1 mW | 147.1 mW |
+| cells resized | | 3,580 | | 1,644 |
+| 1 GHz run (release_run_9) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g | mlse_1g_vt |
+| setup at SS | +20.3 ps | +20.3 ps | +33.1 ps | +33.1 ps |
+| hold at FF | +17.4 ps | +17.2 ps | +17.1 ps | +18.7 ps |
+| SLVT, RVT share | 21.0%, 70.7% | 18.3%, 76.6% | 13.7%, 78.0% | 11.2%, 84.9% |
+| TT leakage | 0.0526 mW | 0.0457 mW | 1.079 mW | 1.069 mW |
+| of it in the top's own cells | | | 0.0436 mW | 0.0361 mW |
 | power at the workload | 12.32 mW | 12.23 mW | 166.5 mW | 166.4 mW |
-| cells resized | | 1,492 | | 2,815 |
+| cells resized | | 1,492 | | 2,013 |
 
 The Vt shares and the top's own-cell leakage come from the project's Vt mix
 script (`scripts/vt_mix.py`): on the Vt ECO's databases as part of
@@ -149,7 +142,7 @@ CHECK_STAGE=closed/final`) in the same folder.
 
 ## Status
 
-Closed, both grades (run release_run_7 at 8c0fc0f): the specification,
+Closed, both grades (run release_run_9 at c8d8f27): the specification,
 interface and design review (DR-1 to DR-19, each with its test or run), the
 reference model, the RTL of both levels at full size, the top's
 self-checking bench (12 runs) and the tile's own bench (7 runs), the
@@ -158,29 +151,24 @@ whose stages repeat byte for byte at a fixed thread count, both levels
 through scan, clock tree, routing, repair ECO, Vt ECO and GDS with all
 eight designs at SIGNOFF PASS, the Vt ECOs with their own sign-off against
 the frozen closed design under `--release`, the project's own checks on the
-same databases (flat timing across the levels included) but the one below,
-and the hand-off views of both grades. The 1 GHz grade's floorplan is
-frozen: the released die of 412.128 × 206.064 um with its pins and pin
-order, and tiles of 40.176 × 145.800 um (5,857.7 um²) at a pitch of
-50.160 um, with channels of 9.984 um. It is not in the grade's locked
-limits yet.
-
-Open, both grades, listed in tb/pending: the routed floorplan check
-(`check-routed-mlse` in `make checks`) finds the reorder buffer's bank 1
-with its pins facing east while the cells on its pins lie, on average,
-4.8 um west of its centre. The logic ahead of the banks' shared write data
-now stands mostly between banks 0 and 1 rather than in the row's middle
-channel, so the bank's write-data wires pass the macro. The top's timing is
-met all the same. The fix is in the floorplan (a placement region for that
-logic, or the bank's orientation) and needs both tops built again.
+same databases (flat timing across the levels, the routed floorplan and the
+views' input edges included), and the hand-off views of both grades.
+Nothing is listed in tb/pending. The 1 GHz grade's floorplan is frozen: the
+released die of 412.128 × 206.064 um with its pins and pin order, and tiles
+of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with channels
+of 9.984 um. It is not in the grade's locked limits yet.
 
 Open, margins and method: the views leave out the tile's OCV derates, so
 only the flat check covers them (22.5 ps on the 1 GHz reset path in release
-run 6); hold in the views is timed at an ideal edge and was not examined at
-edges between that and 100 ps. In run release_run_5 the assembled bench's
+run 6). The flat check's worst paths are now port paths (1 GHz: setup
++14.1 ps on `det_error[40]`, hold +5.0 ps on `eq_sample[7]`), whose delays
+count from the register nearest the clock's mean arrival over both levels;
+that register is another than sign-off's at the top alone, so the same
+paths read 11 to 19 ps more there, and no check examines which reference
+the integrating chip will use. In run release_run_5 the assembled bench's
 Verilator build of the 1 GHz netlists failed once at link time on a loaded
 machine and built on the next two tries; the cause was not found
-(runs/release_run_5.rst). It built at the first try in release runs 6 and 7.
+(runs/release_run_5.rst). It built at the first try in release runs 6 to 9.
 
 Open, none of it a sign-off item: the known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
