@@ -60,7 +60,7 @@ module mlse_tile
   logic [3:0][3:0][HISTORY_BITS-1:0]      history;
   logic [3:0][3:0][BASE_BITS-1:0]         base;
   logic [3:0][3:0][3:0][BRANCH_BITS-1:0]  branch;
-  logic [3:0][METRIC_BITS-1:0]            path;
+  logic [3:0][METRIC_BITS-1:0]            selected;
   logic [3:0][1:0]                        decision;
   logic [3:0][HISTORY_BITS-1:0]           chosen;
   logic [1:0]                             symbol;
@@ -196,14 +196,14 @@ module mlse_tile
     .history      (history),
     .seed         (seed),
     .start_metric (start_metric),
-    .path         (path),
+    .selected     (selected),
     .decision     (decision),
     .chosen       (chosen)
   );
 
   tile_survivor u_survivor (
     .clk      (run_clk),
-    .path     (path),
+    .selected (selected),
     .decision (decision),
     .symbol   (symbol)
   );

@@ -11,10 +11,15 @@ module tile_acs
   input  logic [3:0][3:0][HISTORY_BITS-1:0]        history,
   input  logic signed [SAMPLE_BITS-1:0]            seed,
   input  logic                                     start_metric,
-  output logic [3:0][METRIC_BITS-1:0]              path,
+  output logic [3:0][METRIC_BITS-1:0]              selected,
   output logic [3:0][1:0]                          decision,
   output logic [3:0][HISTORY_BITS-1:0]             chosen
 );
+
+  // The path register starts a window from the seed metrics in the cycle that
+  // computes the last step of the window before it, so the metrics after that
+  // step leave only on selected, ahead of the start multiplexer.
+  logic [3:0][METRIC_BITS-1:0] path;
 
   for (genvar state = 0; state < 4; state++) begin : g_state
     logic [3:0][METRIC_BITS-1:0] candidate;
@@ -47,6 +52,8 @@ module tile_acs
         chosen_next = chosen_next | (history[state][previous] & {HISTORY_BITS{winner[previous]}});
       end
     end
+
+    assign selected[state] = survivor_path;
 
     // Start each window from the distance of the seed to L(s)
     assign seed_distance = seed - (SAMPLE_BITS + 1)'(32 * state - 48);

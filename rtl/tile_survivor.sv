@@ -4,7 +4,7 @@ module tile_survivor
   import mlse_pkg::*;
 (
   input  logic                          clk,
-  input  logic [3:0][METRIC_BITS-1:0]   path,
+  input  logic [3:0][METRIC_BITS-1:0]   selected,
   input  logic [3:0][1:0]               decision,
   output logic [1:0]                    symbol
 );
@@ -14,13 +14,18 @@ module tile_survivor
   logic [3:0][METRIC_BITS-1:0]    path_copy;
   logic [3:0][1:0]                decision_copy;
   logic [3:0]                     best_next;
+  logic [3:0]                     best_early;
   logic [3:0]                     best;
   logic [3:0][SURVIVOR_BITS-1:0]  survivor;
   logic [3:0][1:0]                oldest_masked;
 
-  // Copy the metrics and decisions away from the recursion
+  // Copy the metrics and decisions away from the recursion. The metrics are
+  // the ones that the ACS selected, so the last step of a window is judged on
+  // its own metrics also when the next window starts in the cycle after it.
+  // They are taken a cycle ahead of the decisions, and the best state waits a
+  // cycle to meet them.
   always_ff @(posedge clk) begin
-    path_copy <= path;
+    path_copy <= selected;
     decision_copy <= decision;
   end
 
@@ -33,7 +38,8 @@ module tile_survivor
   );
 
   always_ff @(posedge clk) begin
-    best <= best_next;
+    best_early <= best_next;
+    best <= best_early;
   end
 
   // Shift each survivor in behind its decision
