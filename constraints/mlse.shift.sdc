@@ -56,6 +56,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 set_max_delay $::env(CLOCK_PERIOD_PS) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The ring reset also enters a two-flop synchronizer in clk, which holds off
+# the taking of a committed set while the ring is in reset. Bound its wire to
+# one functional clk period beyond the port's ring budget. The hold check
+# falls with the other ring_clk to clk paths below.
+set_max_delay [expr {4500 + $::env(CLOCK_PERIOD_PS)}] -ignore_clock_latency -from [get_ports ring_rst_n] \
+  -to [all_registers -clock clk]
+
 # clk and ring_clk are asynchronous. Each crossing carries a held word whose
 # request passes a two-flop synchronizer, so the word must settle within one
 # functional clk period, as in the functional mode. Bound the crossing paths

@@ -139,6 +139,7 @@ module mlse_ring
     .busy          (busy),
     .clk           (clk),
     .rst_n         (rst_n),
+    .ring_rst_n    (ring_rst_n),
     .cfg_valid     (cfg_valid),
     .cfg_word      (cfg_word)
   );

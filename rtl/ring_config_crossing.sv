@@ -8,6 +8,7 @@ module ring_config_crossing (
   output logic        busy,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ring_rst_n,
   output logic        cfg_valid,
   output logic [28:0] cfg_word
 );
@@ -44,9 +45,20 @@ module ring_config_crossing (
     end
   end
 
+  // merge a commit into the pending set
+  // Its command bits add to the pending ones, and its values replace the
+  // pending values only with LOAD, so that a CLEAR alone neither drops a
+  // pending LOAD nor sends values that were never committed with LOAD.
+  logic merge;
+
+  assign merge = pending & ~launch;
+
   always_ff @(posedge ring_clk) begin
     if (commit) begin
-      pending_set <= commit_set;
+      pending_set[28:27] <= commit_set[28:27] | (pending_set[28:27] & {2{merge}});
+      if (commit_set[27] || !merge) begin
+        pending_set[26:0] <= commit_set[26:0];
+      end
     end
   end
 
@@ -57,7 +69,12 @@ module ring_config_crossing (
   end
 
   // take the set in clk
+  // The ring reset port is also synchronized here, and a set is taken only
+  // while it is high. The request flop keeps its power-up value until the
+  // ring reset reaches it through the station's synchronizer, which can be
+  // after the core has left its own reset.
   logic request_seen;
+  logic ring_ready;
   logic take;
 
   synchronizer u_request_sync (
@@ -66,7 +83,13 @@ module ring_config_crossing (
     .q   (request_seen)
   );
 
-  assign take = request_seen & ~acknowledge & rst_n;
+  synchronizer u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_ready)
+  );
+
+  assign take = request_seen & ~acknowledge & rst_n & ring_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -17,7 +17,7 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "the core and ring resets are asynchronous inputs, each taken through a two-flop synchronizer in its own domain"
+reason = "the core and ring resets are asynchronous inputs, each taken through a two-flop synchronizer in its own domain; the ring reset also passes one in clk, which holds off the taking of a committed set while the ring is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -27,7 +27,7 @@ reason = "request and acknowledge of the two four-phase handshakes between ring_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_config.held_set[*]_reg"]
-reason = "the committed set is held stable while its request is high, and the core loads it on the synchronized request"
+reason = "the committed set changes only while its request is low, once the ring reset has reached the request, and the core loads it on the synchronized request only while the synchronized ring reset is high, which it becomes only after the ring reset has reached the request"
 
 [[crossing]]
 scheme = "qualified"
