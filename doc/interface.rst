@@ -155,10 +155,14 @@ Commits
 A write to COMMIT with LOAD or CLEAR set captures CTRL, ALPHA, P1, P2 and the
 two command bits as one set. The set crosses into ``clk`` by a request and
 acknowledge handshake. While a handshake is in flight, a new commit waits as the
-pending set, and a later commit replaces the pending one, so the last commit
-wins. The core counts each set it takes in COMMIT_COUNT. A set with LOAD is
-applied from the next window dispatched after it is taken, and APPLIED_WINDOW
-gives that window. Between two dispatches a later set replaces an earlier one.
+pending set, and a later commit is merged into the pending one. Its command bits
+are added to the pending set's, and its values replace the pending values only
+when it has LOAD. So no committed LOAD or CLEAR is lost, and a CLEAR alone never
+sends values that were not committed with LOAD. The core counts each set it
+takes in COMMIT_COUNT. A set with LOAD is applied from the next window
+dispatched after it is taken, and APPLIED_WINDOW gives that window. Between two
+dispatches a later set with LOAD replaces an earlier one, and a set with CLEAR
+alone leaves an earlier LOAD to be applied.
 A set with CLEAR clears OVERFLOW and SINGULAR when it is taken. An overflow or
 a singular block in the same cycle leaves its bit set. A set with CLEAR alone
 counts in COMMIT_COUNT and is not applied. A write to COMMIT with neither bit
@@ -175,7 +179,10 @@ Resets
 ------
 
 Each reset port is synchronized in its own domain by two flops, and each domain
-can be reset alone. Its clock must run while its reset is low.
+can be reset alone. ``ring_rst_n`` is also synchronized in ``clk``, and the core
+takes no committed set while it is low. A ring flop keeps its power-up value
+until the ring reset reaches it, and this keeps such a value from being taken
+as a commit, whichever reset is released first. Its clock must run while its reset is low.
 
 Core reset
 ~~~~~~~~~~
@@ -277,8 +284,9 @@ beat that would overwrite a word still needed         discarded, OVERFLOW set
 reorder read and write to one word in one cycle       the read waits for the next cycle
 two tiles with a result word in one cycle             cannot happen, each tile writes in its own phase
 commit during a handshake                             waits as the pending set and is sent after it
-two commits during one handshake                      the later one replaces the earlier
-two sets taken between two dispatches                 the later one is applied
+two commits during one handshake                      merged: command bits added, values from the later one
+                                                      if it has LOAD
+two sets taken between two dispatches                 the later one is applied if it has LOAD, else the earlier
 learned set and committed set for one window          LEARN of the committed set chooses which p1, p2 apply
 learned set not ready at window we(b) + 16            that dispatch waits for it
 commit during a core reset                            taken after the reset ends

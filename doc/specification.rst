@@ -342,14 +342,16 @@ Configuration
 α, p1, p2 and the mode are written into holding registers on the ring side and
 take effect with a commit. A commit copies the whole set from the holding
 registers into a pending register at once, and the crossing word is loaded only
-from that pending register, when no handshake is in progress. A commit that has
-to wait for a handshake therefore sends the set as it stood at its commit, and
-writes to the holding registers after it change nothing until the next commit.
-The set crosses into ``clk`` as one held word by a request and acknowledge
-handshake. The core applies a committed set from the
-next window dispatched after it arrives, and status reports the index of that
-window. Between dispatches a later commit replaces an earlier one, so the last
-commit wins. The window's predictor coefficients are p1 and p2 of the last
+from that pending register, when no handshake is in progress. A commit made
+while a set is pending is merged into it. Its command bits are added to the
+pending ones, and its values replace the pending values only when it has LOAD.
+A commit that has to wait for a handshake therefore sends the values of its
+last LOAD as they stood at that commit, and writes to the holding registers
+after it change nothing until the next commit. The set crosses into ``clk`` as
+one held word by a request and acknowledge handshake. The core applies a set
+with LOAD from the next window dispatched after it arrives, and status reports
+the index of that window. Between dispatches a later set with LOAD replaces an
+earlier one, and a set with CLEAR alone leaves an earlier LOAD to be applied. The window's predictor coefficients are p1 and p2 of the last
 committed set in fixed mode, and the applied learned set in learn mode. α always
 comes from the committed set. Both are taken together at dispatch, so one window
 never mixes two settings.
@@ -369,7 +371,9 @@ clock            func       shift      source
 
 The two clocks are asynchronous. Every functional flop has a synchronous reset or
 none. Each reset port goes through a two-flop synchronizer in its own domain, so
-all flops can be scan flops. The core's internal reset lasts 16 cycles after the
+all flops can be scan flops. ``ring_rst_n`` also goes through one in ``clk``,
+and the core takes a committed set only while its output is high, because the
+ring's request flop keeps its power-up value until the ring reset reaches it. The core's internal reset lasts 16 cycles after the
 synchronizer releases it, which is long enough to reach the tile port registers
 and every flop behind them. It forces every clock gate open, because a gate
 closed during reset would leave its flops unreset. Gate enables come only from
@@ -510,6 +514,23 @@ and the outline was fixed with it: a die of 412.128 × 206.064 um (84,925 um²)
 with a core of 411.264 × 203.904 um (83,858 um²), holding eight tiles of
 40.176 × 144.450 um. A later change of the RTL or the outline needs a reason
 from a report, a review or a failing test, and is listed here with it.
+
+================ ================================================ ==============================================
+commit           change                                           reason
+================ ================================================ ==============================================
+51efb3e, 66292cc gate-rule assertions in the tile's control,      the gate rules of Clocks and resets, checked
+                 read by simulation alone                         in every simulation of the tile
+d2a2136          order in which the top's block chains pass the   scan wiring along the row of tiles; no change
+                 tiles                                            of function
+a7a7b09          BUSY falls once the core has taken the set       the locked bench's ``test=commit`` at 1 GHz
+9a49b89          the survivor unit takes the best state from the  the top bench's ``test=back_to_back``: with
+                 metrics that the ACS selected, ahead of the      windows back to back, the last payload
+                 start multiplexer                                decision came from the next window's seeds
+bd49cca          the core takes a committed set only while the    the top bench's ``test=power_up``: a request
+                 ring reset, synchronized in ``clk``, is high     flop's power-up value was taken as a commit
+bd49cca          a commit is merged into the pending set          the top bench's ``test=commit_merge``: a LOAD
+                                                                  was lost to a later CLEAR alone
+================ ================================================ ==============================================
 
 
 Speed grades
