@@ -48,6 +48,9 @@ KLAYOUT ?= klayout
 
 all: tile
 
+# Runs of the top's bench beyond the sign-off bench's twelve
+include scripts/bench.mk
+
 # run LEVEL,STAGE,COMMAND: log a stage and show the log's tail if it fails
 run = @echo "[$(1)] $(2)"; mkdir -p $(B)/$(1)/logs; \
   ( $(3) ) > $(B)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(B)/$(1)/logs/$(2).log; exit 1; }
@@ -257,9 +260,9 @@ $(HANDOFF_DIR)/mlse.pins.csv: $(B)/mlse/final.odb flow/pin_order.py
 handoff: $(HANDOFF_FILES) check-pin-order check-handoff-sdc
 	@ls -l $(HANDOFF_FILES)
 
-# CI: the model's tests, both benches, the tile through global placement
+# CI: the model's tests, both benches and the top bench's extra runs, the tile through global placement
 # with its checks, and the early sign-off of both levels of both grades
-ci: test-model ci-flow $(B)/mlse/synth.v check-four-state test-scan-bad test-four-state-bad test-ir-bad \
+ci: test-model bench-extra ci-flow $(B)/mlse/synth.v check-four-state test-scan-bad test-four-state-bad test-ir-bad \
   check-gate-mutants test-gate-mutants-bad test-pin-order-bad
 	signoff run signoff/mlse.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
 	signoff run signoff/mlse_tile.toml --only lock,design,bench -j $(NUM_CORES) --out build/ci/tile_function

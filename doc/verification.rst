@@ -70,6 +70,57 @@ beat at edge 18, and random beats at edges 0 to 17 must be ignored. In
 ``test=ring_reset`` a frame whose header arrives at ring edge 2 is executed,
 and one at edge 1 is dropped and counted once.
 
+Extra runs
+----------
+
+The sign-off command takes at most twelve runs of a bench, so three more runs
+of the same bench are run by ``make bench-extra`` (part of ``make ci``), which
+builds the bench with Verilator and runs each of them at 1.111 ns and 1 ns.
+They are also listed as an extra bench in the top's sign-off configurations,
+where they count for coverage and mutants outside a release run. Each was
+seen to fail on the RTL before its change (Specification, RTL freeze), and
+the sign-off command's ``faults`` check plants each old RTL again
+(``tests/cases/faults/``) and expects its run to fail.
+
+======================= ==============================================================
+run                     what it checks
+======================= ==============================================================
+``test=power_up``       both resets low from power-up with every flop at a random
+                        value, ``clk``'s first edge 100 ps before the end of its first
+                        period and ``ring_clk``'s at 9.9 ns, the core reset released
+                        after 4 ``clk`` cycles and the ring reset after 6 ``ring_clk``
+                        cycles, no frame sent: STATUS, APPLIED_WINDOW and BLOCK_COUNT
+                        read zero, and the stream matches the model with α = 0,
+                        p1 = p2 = 0 and fixed mode. ``make bench-extra`` runs 14
+                        power-up states (Verilator seeds) in which a core that ignores
+                        the ring reset takes a commit, and the all-ones state.
+``test=back_to_back``   the period-232 pattern of the ``back_to_back`` case with
+                        A = 60, streamed at the full rate within the burst bound so
+                        that every tile runs its windows with no idle cycle between
+                        them (S/8 beats in every 32 cycles are checked), bit-exact to
+                        the model
+``test=commit_merge``   CLEAR, LOAD and CLEAR committed while the core is held in
+                        reset, then a stream that must use the LOAD's set from window
+                        0; then twelve CLEAR, LOAD, CLEAR sequences between segments
+                        of a stream, with one to six idle ring cycles before the LOAD
+                        and one or two before the second CLEAR, each set due from the
+                        first window not yet dispatched
+======================= ==============================================================
+
+Before the changes, ``test=back_to_back`` failed at beat 28 of window 0 (lane
+7 read +48 instead of −48, error 31 in both), ``test=commit_merge`` at beat 0
+of window 0 (the stream used α = 0, p1 = p2 = 0), and ``test=power_up`` read
+STATUS 0x0100 in each of the 14 states. The all-ones state passes on the old
+RTL too, because the acknowledge synchronizer then starts high and clears the
+request at the first ring edge, so it is kept only as a clean start. Without
+a core reset the old RTL lost the LOAD at only one of the twelve spacings
+(one idle cycle before the LOAD and one before the second CLEAR), since at
+these clocks the handshake always takes 6 ring cycles. A CLEAR lost behind a
+LOAD is not tested. It would show only in a sticky status bit, and no run
+sets one before such a sequence. The power-up states depend on how Verilator maps a seed to
+power-up values, so another Verilator version may need a new search of seeds.
+The runs were made at D = 24 only.
+
 The model has its own tests (``tests/test_model.py``): noise-free input, the
 cold start of a window against a variant with equal starting metrics, the
 Levinson cases, the application window of a learned set, D from the

@@ -35,6 +35,14 @@ HALF_GAIN = 8.0
 HALF_WINDOWS = 2
 HALF_ATTEMPTS = 8
 
+# Period of one window stride at D = 24: full scale of alternating sign, except at these steps
+PERIOD_STEPS_24 = {56: -16, 65: -16, 76: 48, 103: 48, 105: -16, 118: -16, 132: 16, 144: 48, 151: -48,
+                   155: 48, 157: 16, 192: -16, 194: 16, 195: -48, 211: -48, 215: 16, 227: 16, 230: 48, 231: 31}
+PERIOD_ALPHA_24 = 60
+PERIOD_LEVELS = 18
+PERIOD_BATCH = 200
+PERIOD_BATCHES = 100
+
 # name: (seed, beats, setting, signal)
 CASES = {
     "workload": (1001, 20000, model.Setting(38, 64, -32, True), "noise"),
@@ -47,7 +55,14 @@ CASES = {
     "reset_post": (1007, 2000, model.Setting(30, -20, 51, False), "noise"),
     "window_start": (1008, None, model.Setting(63, 90, -60, False), "start"),
     "residual_half": (1009, 699, model.Setting(34, 128, -128, False), "half"),
+    "power_up": (1010, 1000, model.Setting(0, 0, 0, False), "noise"),
+    "back_to_back": (1011, 4000, None, "period"),
+    "commit_merge": (1012, 2400, model.Setting(40, 74, 195, False), "noise"),
+    "commit_merge_b": (1012, 2400, model.Setting(16, -60, 22, False), "noise"),
 }
+
+# Cases with the same input and another set, whose outputs must differ in every window
+SIBLINGS = {"commit_merge": "commit_merge_b"}
 
 
 def stimulus(seed, beats, signal, gain=GAIN):
@@ -275,6 +290,95 @@ def half_stimulus(seed, beats, setting, depth):
     raise SystemExit(f"residual_half: no seed shows the rounding on every tile after {HALF_ATTEMPTS} attempts")
 
 
+# Windows back to back
+
+def period_pattern(steps, stride):
+    """One stride of full-scale samples of alternating sign, with the given steps replaced."""
+    pattern = np.where(np.arange(stride) % 2 == 0, -128, 127).astype(np.int64)
+    for step, value in steps.items():
+        pattern[step] = value
+    return pattern
+
+
+def early_start_table(samples, setting, depth):
+    """Windows whose output changes when a tile judges step 255 on the starting metrics of its next window.
+
+    The next window on the tile is the one TILES windows later, so the last
+    TILES windows of the stream have none and are left out.
+    """
+    windows = model.window_count(samples.size, depth) - TILES
+    if windows <= 0:
+        return np.zeros(0, dtype=bool)
+    raw, seeds = model.window_inputs(samples, depth, 0, windows + TILES)
+    alpha = np.full(windows, setting.alpha)
+    p1 = np.full(windows, setting.p1)
+    p2 = np.full(windows, setting.p2)
+    z = model.post_filter(raw[:windows], seeds[:windows], alpha)
+    plain = model.run_windows(z, seeds[:windows], alpha, p1, p2, depth)
+    early = model.run_windows(z, seeds[:windows], alpha, p1, p2, depth, next_seeds=seeds[TILES:])
+    return np.any(plain[0] != early[0], axis=1) | np.any(plain[1] != early[1], axis=1)
+
+
+def period_search(rng, depth):
+    """Periodic pattern and A for which both window 0 and the windows after it show the early start."""
+    stride = model.WINDOW_STEPS - depth
+    steps = np.arange(model.WINDOW_STEPS)
+    for _ in range(PERIOD_BATCHES):
+        patterns = np.where(np.arange(stride) % 2 == 0, -128, 127) * np.ones((PERIOD_BATCH, 1), dtype=np.int64)
+        for row in patterns:
+            places = rng.choice(stride - 1, PERIOD_LEVELS, replace=False)
+            row[places] = model.LEVELS[rng.integers(0, 4, PERIOD_LEVELS)]
+            row[-1] = rng.integers(-128, 128)
+        alpha = rng.integers(0, 1 << model.ALPHA_BITS, PERIOD_BATCH)
+
+        # Window 0 starts from seed 0 and every later window from the last sample of the period
+        raw = patterns[:, steps % stride]
+        raw = np.concatenate([raw, raw])
+        seeds = np.concatenate([np.zeros(PERIOD_BATCH, dtype=np.int64), patterns[:, -1]])
+        nexts = np.concatenate([patterns[:, -1], patterns[:, -1]])
+        alphas = np.concatenate([alpha, alpha])
+        zero = np.zeros(2 * PERIOD_BATCH, dtype=np.int64)
+        z = model.post_filter(raw, seeds, alphas)
+        plain = model.run_windows(z, seeds, alphas, zero, zero, depth)
+        early = model.run_windows(z, seeds, alphas, zero, zero, depth, next_seeds=nexts)
+        changed = np.any(plain[0] != early[0], axis=1) | np.any(plain[1] != early[1], axis=1)
+        found = np.nonzero(changed[:PERIOD_BATCH] & changed[PERIOD_BATCH:])[0]
+        if found.size:
+            return patterns[found[0]], int(alpha[found[0]])
+    raise SystemExit(f"back_to_back: no pattern of period {stride} shows the early start")
+
+
+def period_stimulus(seed, beats, depth):
+    """Stream of period S in which every window after window 0 holds the same samples and seed."""
+    stride = model.WINDOW_STEPS - depth
+    if depth == 24:
+        pattern, alpha = period_pattern(PERIOD_STEPS_24, stride), PERIOD_ALPHA_24
+    else:
+        pattern, alpha = period_search(np.random.default_rng(seed), depth)
+    samples = pattern[np.arange(beats * model.LANES) % stride]
+    setting = model.Setting(alpha, 0, 0, False)
+    table = early_start_table(samples, setting, depth)
+    if not table.size or not table[0] or not table.all():
+        raise SystemExit(f"back_to_back: the early start changes {np.count_nonzero(table)} of "
+                         f"{table.size} windows, window 0 {'included' if table.size and table[0] else 'not'}")
+    return samples, setting, table
+
+
+def report_period(samples, result, table, depth):
+    """Print the last payload step of window 0 as specified and as an early start gives it."""
+    step = result.stride - 1
+    raw, seeds = model.window_inputs(samples, depth, 0, TILES + 1)
+    alpha = np.full(1, result.alpha[0])
+    zero = np.zeros(1, dtype=np.int64)
+    z = model.post_filter(raw[:1], seeds[:1], alpha)
+    early = model.run_windows(z, seeds[:1], alpha, zero, zero, depth, next_seeds=seeds[TILES:])
+    print(f"  A {result.alpha[0]}, seed of windows 1 on {seeds[1]}, "
+          f"early start changes {np.count_nonzero(table)} of {table.size} windows with a next window")
+    print(f"  window 0 step {step} (beat {result.stride // model.LANES - 1} lane {model.LANES - 1}): "
+          f"decision {model.LEVELS[result.decisions[0, step]]} error {result.errors[0, step]}, "
+          f"with the next window's starting metrics {model.LEVELS[early[0][0, step]]} error {early[1][0, step]}")
+
+
 def write_hex(path, values, digits):
     lines = [HEADER] + [format(int(value), f"0{digits}x") for value in values]
     path.write_text("\n".join(lines) + "\n")
@@ -287,6 +391,9 @@ def generate(name, directory, depth):
         samples, table = start_stimulus(seed, setting, depth)
         symbols = None
         beats = samples.size // model.LANES
+    elif signal == "period":
+        samples, setting, table = period_stimulus(seed, beats, depth)
+        symbols = None
     elif signal == "half":
         symbols, samples = half_stimulus(seed, beats, setting, depth)
     else:
@@ -317,7 +424,10 @@ def generate(name, directory, depth):
           f"{time.time() - started:.1f} s")
     if symbols is None:
         print(f"  saturated errors {saturated} ({saturated / errors.size:.2e})")
-        report_start(samples, table, depth)
+        if signal == "start":
+            report_start(samples, table, depth)
+        else:
+            report_period(samples, result, table, depth)
     else:
         sent = symbols[:result.decisions.size].reshape(result.decisions.shape)
         wrong = result.decisions != sent
@@ -366,6 +476,25 @@ def check_learning(results):
             raise SystemExit("const_error: errors are not all 3 or block 0 does not end")
 
 
+def check_siblings(results):
+    """Stop when two sets of the same input give the same output in some window."""
+    for name, sibling in SIBLINGS.items():
+        if name not in results or sibling not in results:
+            continue
+        first, second = results[name], results[sibling]
+        words = first.stride // model.LANES
+        same = np.all(first.beats().reshape(-1, words) == second.beats().reshape(-1, words), axis=1)
+        if same.any():
+            raise SystemExit(f"{name}: {np.count_nonzero(same)} windows equal to {sibling}")
+        seed, beats, setting, signal = CASES[name]
+        _, samples = stimulus(seed, beats, signal)
+        unset = model.run(samples, [(0, model.Setting())], first.depth)
+        same = np.all(first.beats().reshape(-1, words) == unset.beats().reshape(-1, words), axis=1)
+        if same.any():
+            raise SystemExit(f"{name}: {np.count_nonzero(same)} windows equal to the reset set")
+        print(f"{name}: every window differs from {sibling} and from the reset set")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", default=list(CASES), help="cases to generate")
@@ -382,6 +511,7 @@ def main():
             parser.error(f"unknown case {name}")
         results[name] = generate(name, arguments.out, depth)
     check_learning(results)
+    check_siblings(results)
     print(f"generated {len(results)} cases in {time.time() - started:.1f} s")
 
 

@@ -222,14 +222,18 @@ def modulo_argmin(metrics):
     return np.argmin(signed, axis=-1)
 
 
-def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=None, half_down=False):
+def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=None, half_down=False,
+                next_seeds=None):
     """Payload decisions (symbol index) and errors, and the last path metrics.
 
-    equal_start, start_flip and half_down are test hooks and stay off in the
-    block's own arithmetic. equal_start starts every state from 0. start_flip
-    = (state, bit) inverts one bit of the 8-bit starting metric of one state
-    in every window, as a fault in a tile would. half_down rounds a residual
-    that lies exactly on a half down instead of up.
+    equal_start, start_flip, half_down and next_seeds are test hooks and stay
+    off in the block's own arithmetic. equal_start starts every state from 0.
+    start_flip = (state, bit) inverts one bit of the 8-bit starting metric of
+    one state in every window, as a fault in a tile would. half_down rounds a
+    residual that lies exactly on a half down instead of up. next_seeds gives
+    each window the seed of the window after it on its tile, and the best
+    state after step 255 is then taken from that window's starting metrics,
+    as a tile that loads them one step early would.
     """
     count = z.shape[0]
     stride = WINDOW_STEPS - depth
@@ -290,7 +294,10 @@ def run_windows(z, seeds, alpha, p1, p2, depth, equal_start=False, start_flip=No
 
         # Read the decision of step k - D
         if k >= depth:
-            best = modulo_argmin(metrics)
+            if next_seeds is not None and k == WINDOW_STEPS - 1:
+                best = modulo_argmin(start_metrics(np.asarray(next_seeds, dtype=np.int64)))
+            else:
+                best = modulo_argmin(metrics)
             decided[:, k - depth] = survivors[rows, best, depth - 1]
 
     # Compute output errors from the decided symbols

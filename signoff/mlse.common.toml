@@ -33,3 +33,28 @@ reason = "the committed set changes only while its request is low, once the ring
 scheme = "qualified"
 from = ["u_ring.u_status.snapshot[*]_reg"]
 reason = "the status snapshot is held stable while its acknowledge is high, and the ring side loads it through a clock gate enabled by the synchronized acknowledge"
+
+# Runs of the top's bench beyond the twelve that the bench check takes, for
+# the three faults of the RTL changes bd49cca and 9a49b89
+[[extra_bench]]
+top = "mlse_tb"
+files = ["tb/mlse_tb.sv"]
+plusargs = ["+test=power_up +verilator+rand+reset+2 +verilator+seed+17", "+test=back_to_back", "+test=commit_merge"]
+
+[[fault]]
+name = "power_up_take"
+patch = "tests/cases/faults/power_up.patch"
+command = "make bench-run TEST=power_up ARGS='+verilator+rand+reset+2 +verilator+seed+17'"
+says = "[bench] FAIL power_up"
+
+[[fault]]
+name = "back_to_back_seeds"
+patch = "tests/cases/faults/back_to_back.patch"
+command = "make bench-run TEST=back_to_back"
+says = "[bench] FAIL back_to_back"
+
+[[fault]]
+name = "commit_replaced"
+patch = "tests/cases/faults/commit_merge.patch"
+command = "make bench-run TEST=commit_merge"
+says = "[bench] FAIL commit_merge"

@@ -36,6 +36,8 @@ module mlse_tb;
   localparam int RESPONSE_LIMIT = 16;
   localparam int ERROR_LIMIT = 10;
   localparam int DRAIN_CYCLES = 600;
+  localparam int SNAPSHOT_WAIT = 32;
+  localparam int MERGE_ATTEMPTS = 12;
   localparam logic [63:0] EMPTY_LINE = 64'hDEAD_F00D_0BAD_CAFE;
 
   // register map
@@ -133,6 +135,11 @@ module mlse_tb;
   // clocks
   real period_ns = 1.111;
 
+  function automatic bit power_up_run();
+    string name;
+    return $value$plusargs("test=%s", name) && name == "power_up";
+  endfunction
+
   initial begin
     int period_ps;
     int low_ps;
@@ -140,6 +147,14 @@ module mlse_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
     low_ps = period_ps / 2;
+
+    // Give the power-up run its first rising edge 100 ps before the end of the first period
+    if (power_up_run()) begin
+      #((period_ps - 100) / 1000.0);
+      clk = 1'b1;
+      #((period_ps - low_ps) / 1000.0);
+      clk = 1'b0;
+    end
     forever begin
       #(low_ps / 1000.0);
       clk = 1'b1;
@@ -148,10 +163,15 @@ module mlse_tb;
     end
   end
 
-  // Start the ring clock off the core edges, since the two are asynchronous.
+  // Start the ring clock off the core edges, since the two are asynchronous. The power-up run has its
+  // first rising edge at 9.9 ns.
   initial begin
     ring_clk = 1'b0;
-    #3.7;
+    if (power_up_run()) begin
+      #4.9;
+    end else begin
+      #3.7;
+    end
     forever begin
       #5.0;
       ring_clk = ~ring_clk;
@@ -251,6 +271,8 @@ module mlse_tb;
   logic [15:0] applied_window = '0;
   bit extra_allowed = 1'b0;
   int mismatches = 0;
+  bit window_table = 1'b0;
+  bit window_second [CASE_LINES / STRIDE_BEATS + 1];
 
   // core monitor state
   int core_cycle = 0;
@@ -262,6 +284,9 @@ module mlse_tb;
   int watchdog_cycles = 400000;
 
   function automatic logic [63:0] expected_beat(input int index);
+    if (window_table) begin
+      return window_second[index / STRIDE_BEATS] ? case_out_b[index] : case_out[index];
+    end
     if (index / STRIDE_BEATS >= split_window) begin
       return case_out_b[index];
     end
@@ -297,6 +322,7 @@ module mlse_tb;
     applied_window = '0;
     extra_allowed = 1'b0;
     mismatches = 0;
+    window_table = 1'b0;
   endfunction
 
   // Judge outputs only once reset has acted, since gate runs start from random state.
@@ -371,6 +397,7 @@ module mlse_tb;
   endtask
 
   pace_t stream_pace = PACE_AVERAGE;
+  int stream_offset = 0;
   int gap_at = 0;
   int gap_cycles = 0;
   int stream_count = 0;
@@ -483,7 +510,7 @@ module mlse_tb;
         endcase
         if (send) begin
           eq_valid = 1'b1;
-          eq_sample = case_in[sent % in_count];
+          eq_sample = case_in[(stream_offset + sent) % in_count];
           sent++;
           if (pace == PACE_ONE_BANK && sent >= WINDOW_BEATS && (sent - WINDOW_BEATS) % STRIDE_BEATS == 0) begin
             gap_left = in_step_pitch() - STRIDE_BEATS;
@@ -514,6 +541,13 @@ module mlse_tb;
     stream_count = count;
     stream_request = 1'b1;
     wait (!stream_request);
+  endtask
+
+  // Send beats first to first + count - 1 of the loaded case.
+  task automatic send_segment(input pace_t pace, input int first, input int count);
+    stream_offset = first;
+    send_stream(pace, count);
+    stream_offset = 0;
   endtask
 
   // Wait for the whole expected stream, then for a quiet drain.
@@ -1522,6 +1556,208 @@ module mlse_tb;
     end
   endtask
 
+  // Power up with both resets low from time 0. The core reset is released after 4 clk cycles and the ring reset
+  // after 6 ring_clk cycles, so the core leaves its reset before the ring reset has reached the ring side.
+  task automatic power_up_on();
+    rst_n = 1'b0;
+    idle_input();
+    scan_en = 1'b0;
+    scan_in = '0;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+
+        // Arm the output monitor here, since rst_n was low for fewer edges than it waits for. The core's own
+        // reset is still on at this edge.
+        repeat (CORE_SETTLE) @(posedge clk);
+        core_armed = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    note("resets released from power-up");
+  endtask
+
+  // power_up run
+  task automatic test_power_up();
+    load_case("power_up");
+    if (case_config[0] != 0 || case_config[1] != 0 || case_config[2] != 0 || case_config[3] != 0) begin
+      fail("case power_up does not hold the reset set");
+    end
+
+    // Wait for a status snapshot taken after both resets
+    ring_wait(SNAPSHOT_WAIT);
+    note("status with no commit since power-up");
+    expect_register(ADDR_STATUS, 16'h0000);
+    expect_register(ADDR_APPLIED, 16'h0000);
+    expect_register(ADDR_COMMIT, 16'h0000);
+    expect_register(ADDR_BLOCKS, 16'h0000);
+    ring_settle();
+
+    note("stream with the reset set");
+    open_stream(out_count);
+    send_stream(PACE_AVERAGE, in_count);
+    finish_stream(8000);
+    expect_register(ADDR_STATUS, 16'h0000);
+    expect_register(ADDR_APPLIED, 16'h0000);
+  endtask
+
+  // back_to_back run
+  task automatic test_back_to_back();
+    load_case("back_to_back");
+    configure(case_config);
+    open_stream(out_count);
+
+    // Send a beat in every cycle until the bound is reached, so every tile finds its next window ready
+    burst_from = 0;
+    burst_to = 2 * in_count;
+    measure_from = 4 * 256;
+    measure_to = measure_from + 8 * 256;
+    if (in_count < EXCESS_LIMIT / (RATE_SCALE - STRIDE) + 256) begin
+      fail($sformatf("case back_to_back of %0d beats ends before the bound is reached", in_count));
+    end
+    note($sformatf("full rate from cycle 0, measure cycles %0d to %0d", measure_from, measure_to));
+    send_stream(PACE_WORKLOAD, in_count);
+    note($sformatf("largest excess over the average %0d/256 beats", max_excess));
+    if (max_excess < EXCESS_LIMIT - RATE_SCALE) begin
+      fail("the stream never reached the bound");
+    end
+    finish_stream(8000);
+
+    // Tiles with no idle cycle between windows give exactly S/8 beats in every 32 cycles
+    note($sformatf("%0d beats in %0d cycles", measure_beats, measure_cycles));
+    if (measure_cycles != 8 * 256 || measure_beats * LANES * 256 != 8 * STRIDE * measure_cycles) begin
+      fail($sformatf("%0d beats in %0d cycles, so the windows did not run back to back", measure_beats,
+                     measure_cycles));
+    end
+    expect_no_overflow();
+  endtask
+
+  // Queue COMMIT = CLEAR, then LOAD and CLEAR, with the given idle ring cycles before each of the last two.
+  function automatic void clear_load_clear(input int lead, input int gap);
+    reg_write(ADDR_COMMIT, COMMIT_CLEAR);
+    repeat (lead - 1) ring_idle();
+    reg_write(ADDR_COMMIT, COMMIT_LOAD);
+    repeat (gap - 1) ring_idle();
+    reg_write(ADDR_COMMIT, COMMIT_CLEAR);
+  endfunction
+
+  task automatic wait_beats(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (received_count < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (received_count < count) begin
+      fail($sformatf("%0d of %0d beats after %0d cycles", received_count, count, waited));
+    end
+  endtask
+
+  // commit_merge run: a CLEAR behind a pending LOAD must not lose it
+  task automatic test_commit_merge();
+    logic [15:0] value;
+    logic [7:0] taken;
+    int segment;
+    int first;
+    int window;
+    int lead;
+    int gap;
+    bit second;
+    load_case("commit_merge");
+    load_sibling("commit_merge_b");
+
+    // Hold the first handshake with a core reset, so that the LOAD is still pending when the last CLEAR comes
+    note("CLEAR, LOAD and CLEAR while the core is held in reset");
+    write_set(case_config);
+    ring_settle();
+    core_reset_begin();
+    wait_core_settle();
+    reg_write(ADDR_COMMIT, COMMIT_CLEAR);
+    ring_settle();
+    reg_write(ADDR_COMMIT, COMMIT_LOAD);
+    ring_settle();
+    reg_write(ADDR_COMMIT, COMMIT_CLEAR);
+    ring_settle();
+    expect_register(ADDR_COMMIT, 16'h0001);
+    ring_settle();
+    core_reset_end();
+    @(negedge clk);
+    idle_input();
+    commits = 2;
+    wait_commit("commits held over the core reset");
+    expect_register(ADDR_APPLIED, 16'h0000);
+    note("stream that must use the committed set from window 0");
+    open_stream(out_count);
+    send_stream(PACE_AVERAGE, in_count);
+    finish_stream(8000);
+
+    // Start again from set b and commit between segments of the stream, while the core runs. With the input
+    // paused every complete window has been dispatched, so a set must apply from the first incomplete one.
+    note("core reset, then CLEAR, LOAD and CLEAR between segments of the stream");
+    core_reset_begin();
+    wait_core_settle();
+    core_reset_end();
+    @(negedge clk);
+    idle_input();
+    commits = 0;
+    configure(case_config_b);
+    open_stream(out_count);
+    window_table = 1'b1;
+    foreach (window_second[i]) begin
+      window_second[i] = 1'b1;
+    end
+    segment = (in_count - WINDOW_BEATS) / (MERGE_ATTEMPTS + 1);
+    if (segment < WINDOW_BEATS) begin
+      fail($sformatf("case commit_merge of %0d beats is too short for %0d attempts", in_count, MERGE_ATTEMPTS));
+    end
+    first = 0;
+    window = 0;
+    for (int attempt = 0; attempt <= MERGE_ATTEMPTS; attempt++) begin
+      send_segment(PACE_AVERAGE, first, attempt == MERGE_ATTEMPTS ? in_count - first : segment);
+      first += segment;
+      wait_beats(windows_of(first) * STRIDE_BEATS, 8000);
+      expect_register(ADDR_APPLIED, 16'(window));
+      if (attempt == MERGE_ATTEMPTS) begin
+        break;
+      end
+
+      // Alternate the sets, and step the LOAD through the handshake of the CLEAR before it
+      second = attempt % 2 == 1;
+      lead = attempt % 6 + 1;
+      gap = attempt / 6 + 1;
+      window = windows_of(first);
+      if (second) begin
+        write_set(case_config_b);
+      end else begin
+        write_set(case_config);
+      end
+      ring_settle();
+      clear_load_clear(lead, gap);
+      ring_settle();
+      poll_register(ADDR_COMMIT, 16'hFFFF, 16'h0000, "CLEAR, LOAD and CLEAR");
+      ring_wait(24);
+      reg_read(ADDR_STATUS, value);
+      taken = value[15:8] - 8'(commits);
+      commits += taken;
+      note($sformatf("CLEAR, %0d idle, LOAD, %0d idle, CLEAR: %0d sets taken, set %s due from window %0d", lead,
+                     gap, taken, second ? "b" : "a", window));
+      if (taken < 8'd2 || taken > 8'd3) begin
+        fail($sformatf("COMMIT_COUNT rose by %0d for three commits, expected 2 or 3", taken));
+      end
+      for (int i = window; i < $size(window_second); i++) begin
+        window_second[i] = second;
+      end
+    end
+    finish_stream(8000);
+    expect_no_overflow();
+  endtask
+
   // main sequence
   initial begin
     int seed;
@@ -1531,7 +1767,11 @@ module mlse_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d, D %0d", test_name, seed, SURVIVOR_DEPTH));
-    power_on();
+    if (test_name == "power_up") begin
+      power_up_on();
+    end else begin
+      power_on();
+    end
     case (test_name)
       "workload": test_workload();
       "bursts": test_bursts();
@@ -1545,6 +1785,9 @@ module mlse_tb;
       "ring_reset": test_ring_reset();
       "overflow": test_overflow();
       "registers": test_registers();
+      "power_up": test_power_up();
+      "back_to_back": test_back_to_back();
+      "commit_merge": test_commit_merge();
       default: fail({"unknown test ", test_name});
     endcase
     if (test_name != "registers" && test_name != "ring_reset") begin

@@ -280,6 +280,76 @@ def test_residual_half_shows_rounding():
     assert min(per_tile) >= gen_cases.HALF_WINDOWS
 
 
+# Windows back to back (back_to_back case)
+
+def case_setting(config):
+    return model.Setting(config[0], model.from_code(config[1], 10), model.from_code(config[2], 10), bool(config[3]))
+
+
+def test_next_seeds_hook():
+    # At D = 24 step 231 of window 0 decides -48 with error 31, and +48 when the best state is taken from the
+    # starting metrics of seed 31, where state 2 is smallest.
+    depth = 24
+    stride = model.WINDOW_STEPS - depth
+    pattern = gen_cases.period_pattern(gen_cases.PERIOD_STEPS_24, stride)
+    samples = pattern[np.arange(stride + model.WINDOW_STEPS) % stride]
+    raw, seeds = model.window_inputs(samples, depth, 0, 2)
+    alpha = np.full(2, gen_cases.PERIOD_ALPHA_24)
+    zero = np.zeros(2, dtype=np.int64)
+    z = model.post_filter(raw, seeds, alpha)
+    plain = model.run_windows(z, seeds, alpha, zero, zero, depth)
+    early = model.run_windows(z, seeds, alpha, zero, zero, depth, next_seeds=np.full(2, seeds[1]))
+    last = stride - 1
+    assert seeds.tolist() == [0, 31]
+    assert np.argmin(model.start_metrics(seeds[1:])[0]) == 2
+    assert (model.LEVELS[plain[0][0, last]], plain[1][0, last]) == (-48, 31)
+    assert (model.LEVELS[early[0][0, last]], early[1][0, last]) == (48, 31)
+    assert np.array_equal(plain[0][:, :last], early[0][:, :last])
+    assert np.array_equal(plain[1][:, :last], early[1][:, :last])
+    assert np.array_equal(plain[2], early[2])
+
+
+def test_back_to_back_shows_early_start():
+    config = read_hex(CASES / "back_to_back.cfg.hex")
+    setting = case_setting(config)
+    samples = model.unpack_beats(read_hex(CASES / "back_to_back.in.hex"))
+    depth = model.package_depth()
+    stride = model.WINDOW_STEPS - depth
+    result = model.run(samples, [(0, setting)], depth)
+    assert result.beats().tolist() == read_hex(CASES / "back_to_back.out.hex")
+    assert np.array_equal(samples[stride:], samples[:-stride])
+    assert setting.p1 == 0 and setting.p2 == 0 and not setting.learn
+    table = gen_cases.early_start_table(samples, setting, depth)
+    print(f"early start changes {np.count_nonzero(table)} of {table.size} windows")
+    assert table.size >= 8 * gen_cases.TILES and table.all()
+
+
+# Commit cases (power_up and commit_merge)
+
+def test_power_up_holds_reset_set():
+    config = read_hex(CASES / "power_up.cfg.hex")
+    assert case_setting(config) == model.Setting()
+    samples = model.unpack_beats(read_hex(CASES / "power_up.in.hex"))
+    result = model.run(samples, [(0, model.Setting())], model.package_depth())
+    assert result.beats().tolist() == read_hex(CASES / "power_up.out.hex")
+
+
+def test_commit_merge_sets_differ_in_every_window():
+    depth = model.package_depth()
+    words = (model.WINDOW_STEPS - depth) // model.LANES
+    beats = {}
+    for name in ("commit_merge", "commit_merge_b"):
+        config = read_hex(CASES / f"{name}.cfg.hex")
+        samples = model.unpack_beats(read_hex(CASES / f"{name}.in.hex"))
+        result = model.run(samples, [(0, case_setting(config))], depth)
+        beats[name] = result.beats()
+        assert beats[name].tolist() == read_hex(CASES / f"{name}.out.hex")
+    assert read_hex(CASES / "commit_merge.in.hex") == read_hex(CASES / "commit_merge_b.in.hex")
+    first = beats["commit_merge"].reshape(-1, words)
+    second = beats["commit_merge_b"].reshape(-1, words)
+    assert np.all(np.any(first != second, axis=1))
+
+
 # Levinson solve
 
 @pytest.mark.parametrize("r0, r1, r2", [
