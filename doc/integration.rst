@@ -71,7 +71,8 @@ at 100 MHz during scan shift. ``ring_clk`` runs at 100 MHz and is asynchronous t
 must run while their reset is low, because each reset is taken through a
 two-flop synchronizer and every flop has a synchronous reset or none. Hold
 ``rst_n`` low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles. Either domain can be reset alone.
+``ring_clk`` cycles. Either domain can be reset alone, and the resets can be
+released in any order.
 
 Port timing
 -----------
@@ -85,6 +86,8 @@ ports           functional mode              shift mode
 ``eq_*``        445 ps input delay           40% of 10 ns
 ``det_*``       555 ps output delay          40% of 10 ns
 ``ring_*``      4.5 ns                       4.5 ns
+``ring_rst_n``  4.5 ns, and one ``clk``      the same
+                period more into ``clk``
 ``scan_*``      40% of the clock's period    40% of the clock's period
 ``rst_n``       asynchronous, bounded to one ``clk`` period
 =============== ============================ =========================

@@ -373,8 +373,8 @@ The two clocks are asynchronous. Every functional flop has a synchronous reset o
 none. Each reset port goes through a two-flop synchronizer in its own domain, so
 all flops can be scan flops. ``ring_rst_n`` also goes through one in ``clk``,
 and the core takes a committed set only while its output is high, because the
-ring's request flop keeps its power-up value until the ring reset reaches it. The core's internal reset lasts 16 cycles after the
-synchronizer releases it, which is long enough to reach the tile port registers
+ring's request flop keeps its power-up value until the ring reset reaches it.
+The core's internal reset lasts 16 cycles after the synchronizer releases it, which is long enough to reach the tile port registers
 and every flop behind them. It forces every clock gate open, because a gate
 closed during reset would leave its flops unreset. Gate enables come only from
 flops outside the group that they gate.
