@@ -42,6 +42,13 @@ set row 0.27
 set column 0.432
 set die_height [expr {ceil(($die_height - 2 * $margin_y) / $row) * $row + 2 * $margin_y}]
 set die_width [expr {ceil($die_width / $column) * $column}]
+
+# Keep a fixed outline where the settings give one, since a later RTL change
+# must not move the tiles or the top's die
+if {[dict exists $::settings tile_height]} {
+  set die_width [setting tile_width]
+  set die_height [setting tile_height]
+}
 set die [list 0 0 $die_width $die_height]
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
