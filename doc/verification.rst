@@ -81,6 +81,11 @@ where they count for coverage and mutants outside a release run. Each was
 seen to fail on the RTL before its change (Specification, RTL freeze), and
 the sign-off command's ``faults`` check plants each old RTL again
 (``tests/cases/faults/``) and expects its run to fail.
+In the CI run of f051893 the top's coverage with the extra runs was 99.6% of
+lines and 99.4% of branches, and 99.1% and 97.8% with the twelve runs alone,
+which is what binds at a release. The merge of a CLEAR alone into a pending
+set is reached only by ``test=commit_merge``. The mutants caught were 26 of
+30 and 17 of 20 in control logic either way.
 
 ======================= ==============================================================
 run                     what it checks

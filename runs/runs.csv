@@ -98,3 +98,10 @@ release_run_9,mlse_tile_1g,signoff,20.3,0.0,17.4,0,0,3318.7,25337,c8d8f27
 release_run_9,mlse_tile_1g,signoff_vt,20.3,0.0,17.2,0,0,3318.7,25337,c8d8f27
 release_run_9,mlse_1g,signoff,33.1,0.0,17.1,0,0,3671.3,28826,c8d8f27
 release_run_9,mlse_1g,signoff_vt,33.1,0.0,18.7,0,0,3671.3,28826,c8d8f27
+release_run_10_first,mlse_tile,signoff,38.0,0.0,17.9,0,0,3361.2,25662,9a49b89
+release_run_10_first,mlse_tile,signoff_vt,25.1,0.0,19.7,0,0,3361.2,25662,9a49b89
+release_run_10,mlse_tile,signoff,40.9,0.0,19.4,0,0,3361.9,25670,f051893
+release_run_10,mlse_tile,signoff_vt,33.8,0.0,19.4,0,0,3361.9,25670,f051893
+release_run_10,mlse_tile_1g,signoff,29.0,0.0,19.4,0,0,3389.7,25953,f051893
+release_run_10,mlse_tile_1g,signoff_vt,26.2,0.0,19.4,0,0,3389.7,25953,f051893
+release_run_10,mlse,final,38.2,0.0,13.6,0,0,3706.5,29168,f051893

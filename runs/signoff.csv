@@ -53,63 +53,63 @@ mlse_1g_vt,wire_length_um,242839
 mlse_tile,bench_cycles,12321
 mlse_tile,bench_payload_per_cycle,0.9062
 mlse_tile,bench_result_words_per_cycle,0.1133
-mlse_tile,cell_area_um2,3288.61
+mlse_tile,cell_area_um2,3361.89
 mlse_tile,core_area_um2,5593.7
 mlse_tile,die_area_um2,5803.42
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.012712
+mlse_tile,hold_slack_ns,0.019359
 mlse_tile,period_ns,1.111
-mlse_tile,power_mw,10.9724
-mlse_tile,setup_slack_ns,0.049527
-mlse_tile,synth_cells,23667
-mlse_tile,timed_endpoints,9856
-mlse_tile,wire_length_um,110298
+mlse_tile,power_mw,11.0781
+mlse_tile,setup_slack_ns,0.040873
+mlse_tile,synth_cells,24638
+mlse_tile,timed_endpoints,9872
+mlse_tile,wire_length_um,113196
 mlse_tile_1g,bench_cycles,12321
 mlse_tile_1g,bench_payload_per_cycle,0.9062
 mlse_tile_1g,bench_result_words_per_cycle,0.1133
-mlse_tile_1g,cell_area_um2,3305.01
+mlse_tile_1g,cell_area_um2,3389.73
 mlse_tile_1g,core_area_um2,5646.78
 mlse_tile_1g,die_area_um2,5857.66
 mlse_tile_1g,excepted_endpoints,0
 mlse_tile_1g,exceptions,2
-mlse_tile_1g,hold_slack_ns,0.019803
+mlse_tile_1g,hold_slack_ns,0.019435
 mlse_tile_1g,period_ns,1
-mlse_tile_1g,power_mw,12.284
-mlse_tile_1g,setup_slack_ns,0.021597
-mlse_tile_1g,synth_cells,23667
-mlse_tile_1g,timed_endpoints,9856
-mlse_tile_1g,wire_length_um,110537
+mlse_tile_1g,power_mw,12.4194
+mlse_tile_1g,setup_slack_ns,0.029036
+mlse_tile_1g,synth_cells,24638
+mlse_tile_1g,timed_endpoints,9872
+mlse_tile_1g,wire_length_um,114581
 mlse_tile_1g_vt,bench_cycles,12321
 mlse_tile_1g_vt,bench_payload_per_cycle,0.9062
 mlse_tile_1g_vt,bench_result_words_per_cycle,0.1133
-mlse_tile_1g_vt,cell_area_um2,3305.01
+mlse_tile_1g_vt,cell_area_um2,3389.73
 mlse_tile_1g_vt,core_area_um2,5646.78
 mlse_tile_1g_vt,die_area_um2,5857.66
 mlse_tile_1g_vt,excepted_endpoints,0
 mlse_tile_1g_vt,exceptions,2
-mlse_tile_1g_vt,hold_slack_ns,0.0198
+mlse_tile_1g_vt,hold_slack_ns,0.019435
 mlse_tile_1g_vt,period_ns,1
-mlse_tile_1g_vt,power_mw,12.1765
-mlse_tile_1g_vt,setup_slack_ns,0.01535
-mlse_tile_1g_vt,synth_cells,23667
-mlse_tile_1g_vt,timed_endpoints,9856
-mlse_tile_1g_vt,wire_length_um,110537
+mlse_tile_1g_vt,power_mw,12.2716
+mlse_tile_1g_vt,setup_slack_ns,0.026184
+mlse_tile_1g_vt,synth_cells,24638
+mlse_tile_1g_vt,timed_endpoints,9872
+mlse_tile_1g_vt,wire_length_um,114581
 mlse_tile_vt,bench_cycles,12321
 mlse_tile_vt,bench_payload_per_cycle,0.9062
 mlse_tile_vt,bench_result_words_per_cycle,0.1133
-mlse_tile_vt,cell_area_um2,3288.61
+mlse_tile_vt,cell_area_um2,3361.89
 mlse_tile_vt,core_area_um2,5593.7
 mlse_tile_vt,die_area_um2,5803.42
 mlse_tile_vt,excepted_endpoints,0
 mlse_tile_vt,exceptions,2
-mlse_tile_vt,hold_slack_ns,0.012712
+mlse_tile_vt,hold_slack_ns,0.019359
 mlse_tile_vt,period_ns,1.111
-mlse_tile_vt,power_mw,10.6973
-mlse_tile_vt,setup_slack_ns,0.025013
-mlse_tile_vt,synth_cells,23667
-mlse_tile_vt,timed_endpoints,9856
-mlse_tile_vt,wire_length_um,110298
+mlse_tile_vt,power_mw,10.9464
+mlse_tile_vt,setup_slack_ns,0.033755
+mlse_tile_vt,synth_cells,24638
+mlse_tile_vt,timed_endpoints,9872
+mlse_tile_vt,wire_length_um,113196
 mlse_vt,bench_cycles,23689
 mlse_vt,bench_payload_per_cycle,7.25
 mlse_vt,bench_survivor_depth,24

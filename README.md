@@ -28,52 +28,61 @@ passed every check (the 900 MHz checks on a second run: the first read the
 for want of it), and `make handoff` built every view of both grades.
 The 900 MHz top's setup moved beyond the record's 2% (+31.4 to +63.6 ps),
 so its two designs' figures were recorded in that run (runs/signoff.csv),
-as the run record describes. Later commits on main change only records,
-documents and tb/pending, so the figures below are those of c8d8f27.
+as the run record describes.
 
-**Since release run 7** (commit 8c0fc0f, runs/release_run_7.rst, which
-signed off all eight designs with the routed floorplan check open) main
-has taken three changes:
+**Main after release 1.2 mends three functional faults (issue 27), and is
+not yet signed off at the top level.** Release 1.2 has these faults, seen
+at the top's ports in RTL simulation on legal input:
 
-- eea93f8: the reorder buffer's bank 1 faces the channel that it shares
-  with bank 0, where the write logic from the gather stands, and each tied
-  input gets its own tie cell. The routed floorplan check, open in release
-  run 7, passes in both grades, and the tops gained 32.2 ps (900 MHz) and
-  13.2 ps (1 GHz) of setup.
-- 2d3b32f: `check-view-edges-LEVEL` times hold at every data input at
-  edges up to the views' 100 ps limit against the ideal edge at which the
-  FF view is written, so the FF views' scalar hold arcs are examined.
-- c8d8f27: the ECO ends with a pass that times FF alone, as sign-off does.
-  In release run 8 (2d3b32f) the 900 MHz top's hold on
-  `eq_valid -> u_feeder.u_queue.stage_valid_reg` read +18.8 ps in the ECO's
-  session of both corners, +2.0 ps at sign-off and -14.0 ps in the flat
-  check, because the port delays count from the register nearest the
-  clock's mean arrival at the corners loaded. The pass found -0.5 ps there
-  in release run 9 and repaired it (flat hold +10.7 ps on that path).
+- With windows back to back, the decision of the last payload step of each
+  window came from the next window's starting metrics (commit 9a49b89
+  mends the tile's survivor unit).
+- From power-up, the core could take the power-up value of the ring side's
+  request flop as a commit when it left its reset before the ring reset had
+  reached that flop, and run with an unreset set (bd49cca: the ring reset
+  also passes a two-flop synchronizer in `clk`, and the core takes a set
+  only while it is high).
+- A commit made while another was pending replaced it whole, so a LOAD
+  could be lost to a later CLEAR (bd49cca: the commit is merged into the
+  pending set).
 
-**Release 1.1 is commit a3adda8**, signed off by run `release_run_5`
-(runs/release_run_5.rst): the 900 MHz grade in full and the 1 GHz tile,
-with the 1 GHz top open for the locked bench's `test=commit`. **Release 1.0
-is commit a5cef8d**, the 900 MHz grade alone, signed off by run
-`release_run_3` (runs/release_run_3.rst). Release runs 6 and 7
-(runs/release_run_6.rst, runs/release_run_7.rst) record the changes between
-release 1.1 and release run 7. The flow repeats byte for byte at a fixed
-thread count.
+Each has a run of the top's bench that failed before its change and passes
+after it (`test=back_to_back`, `test=power_up`, `test=commit_merge`, commit
+a91189d). The sign-off command takes twelve runs of a bench, so these run
+in `make bench-extra` (part of `make ci`), count for coverage and mutants
+as an extra bench, and stand as three `[[fault]]` rows that plant the old
+RTL. The tile's new netlist synthesizes to 24,638 cells against 23,667,
+and the flow sized the tile's outline from its synthesized area, so commit
+f051893 holds each grade's tile to its frozen outline (40.176 × 144.450 um
+and 40.176 × 145.800 um) in the settings.
 
-The RTL was frozen at commit f235556 and serves both grades. The 900 MHz
-outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
+Run release_run_10 (runs/release_run_10.rst) builds both grades at f051893
+from a clean clone. Its four tile designs gave SIGNOFF PASS, the Vt ECOs
+under `--release`: setup +40.9 ps and +33.8 ps at 900 MHz (closed and Vt
+ECO), +29.0 ps and +26.2 ps at 1 GHz, hold +19.4 ps in all four, routed
+utilization 60.8% and 60.7% (runs/release_run_10_tile.png and
+runs/release_run_10_tile_1g.png). `.ci/run` passed on clean clones of
+a91189d and f051893. The 900 MHz top was built and in its sign-off,
+and the 1 GHz top in its routed ECO, when this session had to land, so
+neither top is signed off at f051893, and the project's
+checks and hand-off views of that commit were not run. The figures below
+are those of release 1.2.
+
+**Release 1.1 is commit a3adda8** (run `release_run_5`, the 900 MHz grade
+and the 1 GHz tile), and **release 1.0 is commit a5cef8d** (run `release_run_3`, the 900 MHz
+grade). The flow repeats byte for byte at a fixed thread count.
+
+The RTL was frozen at commit f235556 and serves both grades. Every change
+since, with its reason, is listed in the specification (RTL freeze). The
+900 MHz outline is a die of 412.128 × 206.064 um (84,925 um²) with tiles of
 40.176 × 144.450 um; the 1 GHz grade keeps that die and its pins, and its
-tiles are 40.176 × 145.800 um (5,857.7 um²). Since the freeze the RTL has
-changed by the gate-rule assertions in the tile's control (commits
-51efb3e and 66292cc), which synthesis reads without, and by the order in
-which the top's block chains pass the tiles (commit d2a2136), which changes
-no function, and by the end of COMMIT's BUSY (commit a7a7b09).
+tiles are 40.176 × 145.800 um (5,857.7 um²).
 
 ## Targets and results
 
 Both columns are run `release_run_9` at commit c8d8f27 (runs/release_run_9.rst),
 a clean build of both grades with the project's checks on the same
-databases. runs/runs.csv and the records beside it give every run. SRAM
+databases, and so are release 1.2's, before the changes of issue 27. runs/runs.csv and the records beside it give every run. SRAM
 timing and power rest on the kit's typical-only views, so those paths and
 the drop are estimates.
 
@@ -142,7 +151,7 @@ CHECK_STAGE=closed/final`) in the same folder.
 
 ## Status
 
-Closed, both grades (run release_run_9 at c8d8f27): the specification,
+Closed, both grades, at release 1.2 (run release_run_9 at c8d8f27): the specification,
 interface and design review (DR-1 to DR-19, each with its test or run), the
 reference model, the RTL of both levels at full size, the top's
 self-checking bench (12 runs) and the tile's own bench (7 runs), the
@@ -153,10 +162,16 @@ eight designs at SIGNOFF PASS, the Vt ECOs with their own sign-off against
 the frozen closed design under `--release`, the project's own checks on the
 same databases (flat timing across the levels, the routed floorplan and the
 views' input edges included), and the hand-off views of both grades.
-Nothing is listed in tb/pending. The 1 GHz grade's floorplan is frozen: the
+Nothing is listed in tb/pending. At f051893 the four tile designs are
+signed off (run release_run_10), and the three extra runs of the top's
+bench pass (15 runs in all, 12 of them in sign-off). The 1 GHz grade's floorplan is frozen: the
 released die of 412.128 × 206.064 um with its pins and pin order, and tiles
 of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with channels
 of 9.984 um. It is not in the grade's locked limits yet.
+
+Open, sign-off of main: the tops of both grades at f051893 (the changes
+of issue 27), with the project's checks and the hand-off views of that
+commit. Issue 27 stays open until they pass.
 
 Open, margins and method: the views leave out the tile's OCV derates, so
 only the flat check covers them (22.5 ps on the 1 GHz reset path in release
@@ -169,8 +184,15 @@ the integrating chip will use. In run release_run_5 the assembled bench's
 Verilator build of the 1 GHz netlists failed once at link time on a loaded
 machine and built on the next two tries; the cause was not found
 (runs/release_run_5.rst). It built at the first try in release runs 6 to 9.
+The tile's routed utilization at f051893 is 60.8% (900 MHz) and 60.7% (1 GHz)
+in the frozen outlines, inside the routed floorplan check's 59 ± 2% but
+above the 59% that the outlines were sized for.
 
-Open, none of it a sign-off item: the known limits of the verification (a
+Open, none of it a sign-off item: the limits of the three extra runs (the
+power-up states are Verilator seeds, which another Verilator version may
+map to other values; the old RTL lost a LOAD without a core reset at one
+of twelve spacings only; a CLEAR lost behind a LOAD is not tested; the runs
+are made at D = 24 only), the known limits of the verification (a
 dispatch that waits for a late learned set cannot be reached at the ports,
 the 16-bit status counters never wrap in a short run, gate-level simulation
 has no delays, and the four-state bench runs its clock at 1.111 ns in both
@@ -190,11 +212,12 @@ pytest, and OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants, the tile through global placement with its checks, and `signoff --early` on both levels of both grades |
+| `make ci` | the test command: model tests, the bench's extra runs, lock, design, bench, coverage and mutants, the tile through global placement with its checks, and `signoff --early` on both levels of both grades |
 | `make tile`, `make top` | the tile, then the top, to GDS, closed and after the Vt ECO, with the tile's abstract and timing views for the top |
 | `make handoff` | the top's GDS and LEF, SS and FF Liberty, both levels' netlists and SPEF, an SDC of each mode with the port delays as numbers, and the pin order, with the pin-order and SDC checks |
 | `make -j 2 signoff` | both levels of the 900 MHz grade from a clean checkout, the whole sign-off of each level's closed design and Vt ECO (the ECO under the release bars), then `make checks` (hours) |
 | `make -j 2 signoff-1g` | the same for the 1 GHz grade |
+| `make bench-extra`, `make bench-run TEST=name` | the top bench's runs beyond sign-off's twelve (`test=power_up` at 14 power-up states and all ones, `test=back_to_back`, `test=commit_merge`, at 1.111 and 1 ns), or one run |
 | `make checks` | the project's own checks: scan shift, Vt mix, four-state, flat timing, IR-drop shares, the bench on the assembled final netlists, pin order, hand-off SDC, the gate-enable mutants against the assertions, and routed utilization and channels |
 | `make report-eco-access-LEVEL` | the nets of a routed level whose wires end on a pin in a global-route cell without that pin's access point, or whose points on a pin lie in different cells (runs/eco_access.rst) |
 | `python3 model/gen_cases.py`, `python3 model/gen_tile_cases.py` | regenerate the test vectors of the top and the tile from the model |
