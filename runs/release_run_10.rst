@@ -1,9 +1,9 @@
-Release run 10: both grades at f051893, with the changes of issue 27
-====================================================================
+Release run 10: both grades at f051893, with the mends of 9a49b89 and bd49cca
+=============================================================================
 
 Release run 10 builds both grades from a clean clone of main, with an
 empty build folder and an empty HOME, on 15 cores. It carries the three RTL
-changes of issue 27 and the frozen tile outline. It signed off the four
+mends of commits 9a49b89 and bd49cca and the frozen tile outline. It signed off the four
 tile designs. The session had to land while the tops were in their
 sign-off (900 MHz) and routed ECO (1 GHz), so neither top is signed off by
 this run. The clone was
@@ -156,7 +156,7 @@ Open
 
 Neither top is signed off at f051893: their builds and sign-off runs, the
 project's checks (``make checks`` of both grades) and ``make handoff`` of
-this commit remain to be run, and issue 27 stays open until they pass.
+this commit remain to be run.
 tb/pending is empty. The tiles' routed utilization, 60.8% and 60.7%, lies
 inside the routed floorplan check's 59 +/- 2% but above the 59% at which
 the frozen outlines were sized.

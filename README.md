@@ -30,8 +30,8 @@ The 900 MHz top's setup moved beyond the record's 2% (+31.4 to +63.6 ps),
 so its two designs' figures were recorded in that run (runs/signoff.csv),
 as the run record describes.
 
-**Main after release 1.2 mends three functional faults (issue 27), and is
-not yet signed off at the top level.** Release 1.2 has these faults, seen
+**Main after release 1.2 mends three functional faults (commits 9a49b89
+and bd49cca), and is not yet signed off at the top level.** Release 1.2 has these faults, seen
 at the top's ports in RTL simulation on legal input:
 
 - With windows back to back, the decision of the last payload step of each
@@ -82,7 +82,7 @@ tiles are 40.176 × 145.800 um (5,857.7 um²).
 
 Both columns are run `release_run_9` at commit c8d8f27 (runs/release_run_9.rst),
 a clean build of both grades with the project's checks on the same
-databases, and so are release 1.2's, before the changes of issue 27. runs/runs.csv and the records beside it give every run. SRAM
+databases, and so are release 1.2's, before the changes of commits 9a49b89 and bd49cca. runs/runs.csv and the records beside it give every run. SRAM
 timing and power rest on the kit's typical-only views, so those paths and
 the drop are estimates.
 
@@ -170,8 +170,8 @@ of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with channels
 of 9.984 um. It is not in the grade's locked limits yet.
 
 Open, sign-off of main: the tops of both grades at f051893 (the changes
-of issue 27), with the project's checks and the hand-off views of that
-commit. Issue 27 stays open until they pass.
+of commits 9a49b89 and bd49cca), with the project's checks and the hand-off
+views of that commit.
 
 Open, margins and method: the views leave out the tile's OCV derates, so
 only the flat check covers them (22.5 ps on the 1 GHz reset path in release
