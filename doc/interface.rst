@@ -54,10 +54,12 @@ is low. Lane 0 is the earliest sample of the beat.
 
 The input must keep to a burst bound. Over any interval of N cycles the number
 of beats is at most N · S / 256 + B, with S = 256 − D and B = 256 beats. At
-D = 24 the average rate is then at most 29 beats in 32 cycles. The sample buffer
-holds the bound with room to spare. A beat that would overwrite a sample that a
-window still needs is discarded, and it sets the sticky OVERFLOW status bit.
-The stream after such a beat no longer matches the model.
+D = 24 the average rate is then at most 29 beats in 32 cycles. The bound counts
+the beats accepted since the core last left reset, because the reset empties the
+sample buffer. The sample buffer holds the bound with room to spare. A beat that
+would overwrite a sample that a window still needs is discarded, and it sets
+the sticky OVERFLOW status bit. The stream after such a beat no longer matches
+the model.
 
 Output stream
 -------------
@@ -67,6 +69,11 @@ the decisions and errors of stream steps 8n to 8n + 7, lane 0 first, in stream
 order with no beat missing or repeated. ``det_symbol`` and ``det_error`` are
 zero while ``det_valid`` is low. The output is never back-pressured, and its
 latency is not fixed. At most one beat leaves per cycle.
+
+At D = 24 and with input that keeps to the burst bound, a window's last output
+beat leaves at most 578 ``clk`` cycles after the last input beat of that window.
+The count runs from the edge that accepts the input beat to the edge that drives
+the output beat with ``det_valid`` high.
 
 Decision codes are 00 for −48, 01 for −16, 11 for +16 and 10 for +48. The error
 is signed, from −32 to 31.
@@ -100,11 +107,12 @@ with its idle cycles. Anything that is not a frame (one valid word alone, or
 three or more in a row) is dropped, not passed on, and counted in DROP_COUNT.
 A ring has at most 127 stations, so a frame is executed at most once.
 
-The station watches ``ring_in_valid`` also while it is in reset. A word that
-arrives while the station is in reset is not accepted, and neither is the rest
-of that run of valid words. So a frame cut by a reset anywhere on the ring is
-dropped, and a frame that starts in the first cycle after the reset ends is
-taken if the cycle before it was idle.
+The station is in reset from edge 3 after ``ring_rst_n`` falls to edge 1 after
+it rises, with edges counted as in Ring reset. It watches ``ring_in_valid`` also
+in that span. A word that arrives while the station is in reset is not accepted,
+and neither is the rest of that run of valid words. So a frame cut by a reset
+anywhere on the ring is dropped, and a frame that starts in the first cycle
+after the reset ends is taken if the cycle before it was idle.
 
 Register map
 ~~~~~~~~~~~~
@@ -136,18 +144,25 @@ addr    name              access contents
 
 CTRL, ALPHA, P1 and P2 are holding registers on the ring side. They change
 nothing in the core until a commit. STATUS to BLOCK_COUNT are a snapshot of the
-core, which crosses into the ring domain continually. A new snapshot is taken
-within 8 ``ring_clk`` cycles after the previous one arrived, so a read shows the
-core as it was at most about 16 ``ring_clk`` cycles before. The snapshot
-registers have no reset. They read as unknown after power-up until the first
-snapshot arrives, a few ``ring_clk`` cycles after both resets have ended, and a
-ring reset alone leaves the last snapshot in place. APPLIED_WINDOW reads zero
-until the first set with LOAD is applied. LEARNED_P1 and LEARNED_P2 show the
-newest set that a non-singular block gave, whether or not it is applied yet.
+core, which crosses into the ring domain continually while both domains are out
+of reset. A new snapshot is taken within 8 ``ring_clk`` cycles after the
+previous one arrived, so a read shows the core as it was at most 16
+``ring_clk`` cycles before the read's header arrives. The snapshot registers
+have no reset. They read as unknown after power-up until the first snapshot
+arrives, at most 8 ``ring_clk`` cycles after both resets have ended (ring edge 0
+and core edge 18). A reset of either domain alone leaves the last snapshot in
+place, and reads show it until the first snapshot after that reset, which also
+arrives within 8 ``ring_clk`` cycles after ring edge 0 or core edge 18.
+
+APPLIED_WINDOW reads zero until the first set with LOAD is applied. It changes
+when the window that first uses a set with LOAD is dispatched, and keeps its
+previous value until then. LEARNED_P1 and LEARNED_P2 show the newest set that a
+non-singular block gave, whether or not it is applied yet.
 
 DROP_COUNT belongs to the ring domain. It counts each dropped run of valid
-words once, when the idle cycle after it arrives while the station is out of
-reset, so a run that began during a reset and ends after it is counted.
+words once, when the idle cycle after it arrives at ring edge 2 or later, with
+edges counted as in Ring reset. A run that began during a reset and ends after
+it is therefore counted.
 
 Commits
 ~~~~~~~
@@ -162,18 +177,23 @@ sends values that were not committed with LOAD. The core counts each set it
 takes in COMMIT_COUNT. A set with LOAD is applied from the next window
 dispatched after it is taken, and APPLIED_WINDOW gives that window. Between two
 dispatches a later set with LOAD replaces an earlier one, and a set with CLEAR
-alone leaves an earlier LOAD to be applied.
+alone replaces none.
 A set with CLEAR clears OVERFLOW and SINGULAR when it is taken. An overflow or
 a singular block in the same cycle leaves its bit set. A set with CLEAR alone
 counts in COMMIT_COUNT and is not applied. A write to COMMIT with neither bit
 set does nothing.
 
-BUSY reads 1 from the commit until the core has taken the set. It falls as the
-acknowledge arrives, about 3 ``ring_clk`` cycles before the handshake has
-returned to idle, and a commit in those cycles waits as the pending set and
-reads BUSY again. COMMIT_COUNT comes with the next status snapshot, so it can
-follow BUSY by up to a snapshot period. Software that counts its commits polls
-BUSY and then COMMIT_COUNT.
+BUSY reads 1 from the commit until the core has taken the set, and a read
+returns BUSY as it stands at the idle that closes the read. With no handshake in
+flight, BUSY falls as the acknowledge arrives, 3 ``ring_clk`` cycles after the
+idle that closes the COMMIT frame. The handshake returns to idle 3 cycles later,
+and a commit in those cycles waits as the pending set and reads BUSY again.
+While the core is out of reset, and unless another commit is written meanwhile,
+BUSY reads 0 at most 8 ``ring_clk`` cycles after the idle that closes the COMMIT
+frame. The longest wait is that of a commit that arrives as the previous set is
+sent, because it waits for the whole of that handshake. COMMIT_COUNT comes with
+the next status snapshot, so it can follow BUSY by up to a snapshot period.
+Software that counts its commits polls BUSY and then COMMIT_COUNT.
 
 Resets
 ------
@@ -187,16 +207,23 @@ as a commit, whichever reset is released first. Its clock must run while its res
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` low resets every ``clk`` flop except the status snapshot and its
-acknowledge, so that a core reset cannot change a snapshot that the ring side is
-still copying. Count as edge 0 the first rising edge
-of ``clk`` at which ``rst_n`` is high. The first beat that can be accepted is
-the one presented at edge 18. Beats at edges 0 to 17 are ignored and are not
-part of the stream. The stream, the window count and the error blocks start
-again from zero, the committed set returns to α = 0, p1 = p2 = 0 and fixed mode,
-the learned set to p1 = p2 = 0, and STATUS, APPLIED_WINDOW, LEARNED_P1,
-LEARNED_P2 and BLOCK_COUNT to zero. ``det_valid`` is low during the reset and
-until the first new output beat.
+``rst_n`` low returns the stream, the windows, the committed and learned sets
+and the status to their reset values. Data registers whose contents reach no
+output before they are written again have no reset (the crossing word and the
+tile's path metric, decision and history registers, for example). The status
+snapshot and its acknowledge are not reset, so that a core reset cannot change a
+snapshot that the ring side is still copying.
+
+Count as edge 1 the first rising edge of ``clk`` at which ``rst_n`` is low.
+Output beats of the old stream can still leave up to edge 3, and ``det_valid``
+is low from edge 4 until the first new output beat.
+
+Count as edge 0 the first rising edge of ``clk`` at which ``rst_n`` is high. The
+first beat that can be accepted is the one presented at edge 18. Beats at edges
+0 to 17 are ignored and are not part of the stream. The stream, the window count
+and the error blocks start again from zero, the committed set returns to α = 0,
+p1 = p2 = 0 and fixed mode, the learned set to p1 = p2 = 0, and STATUS,
+APPLIED_WINDOW, LEARNED_P1, LEARNED_P2 and BLOCK_COUNT to zero.
 
 The ring side is not touched. Its holding registers keep their values. A commit
 that is in flight when the core is reset is taken by the core once the reset
@@ -206,10 +233,16 @@ applies the same set again.
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` low resets every ``ring_clk`` flop. Count as edge 0 the first
-rising edge of ``ring_clk`` at which ``ring_rst_n`` is high. The station takes a
-header at edge 2 or later. CTRL, ALPHA, P1, P2, the pending commit and
-DROP_COUNT return to zero, and ``ring_out_valid`` is low during the reset.
+``ring_rst_n`` low resets every ``ring_clk`` flop. Count as edge 1 the first
+rising edge of ``ring_clk`` at which ``ring_rst_n`` is low. A frame whose closing
+idle arrives at edge 1 is still executed and passed on whole. One whose idle
+arrives at edge 2 is executed, but only its header is passed on, so the next
+station drops it. ``ring_out_valid`` is low from edge 3 until the station passes
+on a frame after the reset.
+
+Count as edge 0 the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is
+high. The station takes a header at edge 2 or later. CTRL, ALPHA, P1, P2, the
+pending commit and DROP_COUNT return to zero.
 
 The core is not touched and runs on with the set that it holds. A commit in
 flight when the ring is reset is either taken whole by the core or not at all.
