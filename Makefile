@@ -41,6 +41,10 @@ BLOCK_VIEWS_mlse := $(B)/mlse_tile/mlse_tile.lef $(B)/mlse_tile/mlse_tile_ss.lib
   $(B)/mlse_tile/mlse_tile_tt.lib
 BLOCK_GDS_mlse := $(B)/mlse_tile/final.gds
 CORNER_COMMON := flow/corners.tcl flow/report_cells.tcl
+
+# The top's data ports lie far from its tree's trunk, so its ECO ends by
+# pulling late port leaves up the tree (flow/eco_skew.sh)
+ECO_SKEW_mlse := flow/eco_skew.sh flow/port_skew.tcl
 KLAYOUT ?= klayout
 
 .PHONY: all tile top views handoff signoff ci ci-early ci-flow test-model test-floorplan-bad record FORCE
@@ -125,11 +129,11 @@ $(B)/$(1)/route.odb: $(B)/$(1)/stamps/route
 # again in sessions of their own (flow/eco_route.sh), with the nets that
 # flow/eco_access.py lists taken up too
 $(B)/$(1)/stamps/eco: $(B)/$(1)/route.odb constraints/$(1).func.sdc flow/eco_stage.sh flow/eco.tcl flow/extract.tcl \
-  flow/eco_access.py flow/eco_route.tcl flow/eco_route.sh \
+  flow/eco_access.py flow/eco_route.tcl flow/eco_route.sh $$(ECO_SKEW_$(1)) \
   $(CORNER_COMMON) $(STAGE_COMMON) $$(call grade_settings,$(1)) $$(BLOCK_VIEWS_$(1)) FORCE | $(B)/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $(B)/$(1)/eco.odb: $(B)/$(1)/stamps/eco
-	$$(call run,$(1),eco,$$($(1)_ENV) flow/eco_stage.sh $$(OPENROAD))
+	$$(call run,$(1),eco,$$($(1)_ENV) flow/eco_stage.sh $$(OPENROAD) $$(if $$(ECO_SKEW_$(1)),&& flow/eco_skew.sh $$(OPENROAD)))
 
 # Vt recovery: logic cells with setup slack to spare go back to RVT
 $(B)/$(1)/stamps/vt: $(B)/$(1)/eco.odb constraints/$(1).func.sdc flow/vt.tcl \
