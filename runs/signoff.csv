@@ -2,54 +2,54 @@ name,figure,value
 mlse,bench_cycles,23689
 mlse,bench_payload_per_cycle,7.25
 mlse,bench_survivor_depth,24
-mlse,cell_area_um2,3699.31
+mlse,cell_area_um2,3706.54
 mlse,core_area_um2,83836.2
 mlse,die_area_um2,84924.7
-mlse,excepted_endpoints,384
-mlse,exceptions,14
-mlse,hold_slack_ns,0.020006
-mlse,max_delays_ns,1.111
+mlse,excepted_endpoints,388
+mlse,exceptions,16
+mlse,hold_slack_ns,0.00161
+mlse,max_delays_ns,6.722
 mlse,period_ns,1.111
-mlse,power_mw,147.14
-mlse,setup_slack_ns,0.06363
-mlse,synth_cells,23178
+mlse,power_mw,149.881
+mlse,setup_slack_ns,0.03864
+mlse,synth_cells,23197
 mlse,throughput_ratio,1
-mlse,timed_endpoints,15582
-mlse,wire_length_um,245367
+mlse,timed_endpoints,15590
+mlse,wire_length_um,247670
 mlse_1g,bench_cycles,23769
 mlse_1g,bench_payload_per_cycle,7.25
 mlse_1g,bench_survivor_depth,24
-mlse_1g,cell_area_um2,3666
+mlse_1g,cell_area_um2,3711.78
 mlse_1g,core_area_um2,83836.2
 mlse_1g,die_area_um2,84924.7
-mlse_1g,excepted_endpoints,384
-mlse_1g,exceptions,14
-mlse_1g,hold_slack_ns,0.017692
-mlse_1g,max_delays_ns,1
+mlse_1g,excepted_endpoints,388
+mlse_1g,exceptions,16
+mlse_1g,hold_slack_ns,0.018723
+mlse_1g,max_delays_ns,6.5
 mlse_1g,period_ns,1
-mlse_1g,power_mw,166.503
-mlse_1g,setup_slack_ns,0.019877
-mlse_1g,synth_cells,23178
+mlse_1g,power_mw,167.173
+mlse_1g,setup_slack_ns,0.022334
+mlse_1g,synth_cells,23197
 mlse_1g,throughput_ratio,1
-mlse_1g,timed_endpoints,15582
-mlse_1g,wire_length_um,242839
+mlse_1g,timed_endpoints,15590
+mlse_1g,wire_length_um,247551
 mlse_1g_vt,bench_cycles,23769
 mlse_1g_vt,bench_payload_per_cycle,7.25
 mlse_1g_vt,bench_survivor_depth,24
-mlse_1g_vt,cell_area_um2,3666
+mlse_1g_vt,cell_area_um2,3711.78
 mlse_1g_vt,core_area_um2,83836.2
 mlse_1g_vt,die_area_um2,84924.7
-mlse_1g_vt,excepted_endpoints,384
-mlse_1g_vt,exceptions,14
-mlse_1g_vt,hold_slack_ns,0.017467
-mlse_1g_vt,max_delays_ns,1
+mlse_1g_vt,excepted_endpoints,388
+mlse_1g_vt,exceptions,16
+mlse_1g_vt,hold_slack_ns,0.018723
+mlse_1g_vt,max_delays_ns,6.5
 mlse_1g_vt,period_ns,1
-mlse_1g_vt,power_mw,166.387
-mlse_1g_vt,setup_slack_ns,0.02008
-mlse_1g_vt,synth_cells,23178
+mlse_1g_vt,power_mw,167.133
+mlse_1g_vt,setup_slack_ns,0.022339
+mlse_1g_vt,synth_cells,23197
 mlse_1g_vt,throughput_ratio,1
-mlse_1g_vt,timed_endpoints,15582
-mlse_1g_vt,wire_length_um,242839
+mlse_1g_vt,timed_endpoints,15590
+mlse_1g_vt,wire_length_um,247551
 mlse_tile,bench_cycles,12321
 mlse_tile,bench_payload_per_cycle,0.9062
 mlse_tile,bench_result_words_per_cycle,0.1133
@@ -113,17 +113,17 @@ mlse_tile_vt,wire_length_um,113196
 mlse_vt,bench_cycles,23689
 mlse_vt,bench_payload_per_cycle,7.25
 mlse_vt,bench_survivor_depth,24
-mlse_vt,cell_area_um2,3699.31
+mlse_vt,cell_area_um2,3706.54
 mlse_vt,core_area_um2,83836.2
 mlse_vt,die_area_um2,84924.7
-mlse_vt,excepted_endpoints,384
-mlse_vt,exceptions,14
-mlse_vt,hold_slack_ns,0.019887
-mlse_vt,max_delays_ns,1.111
+mlse_vt,excepted_endpoints,388
+mlse_vt,exceptions,16
+mlse_vt,hold_slack_ns,0.00161
+mlse_vt,max_delays_ns,6.722
 mlse_vt,period_ns,1.111
-mlse_vt,power_mw,147.101
-mlse_vt,setup_slack_ns,0.06363
-mlse_vt,synth_cells,23178
+mlse_vt,power_mw,149.837
+mlse_vt,setup_slack_ns,0.038672
+mlse_vt,synth_cells,23197
 mlse_vt,throughput_ratio,1
-mlse_vt,timed_endpoints,15582
-mlse_vt,wire_length_um,245367
+mlse_vt,timed_endpoints,15590
+mlse_vt,wire_length_um,247670

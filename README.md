@@ -56,6 +56,14 @@ and the flow sized the tile's outline from its synthesized area, so commit
 f051893 holds each grade's tile to its frozen outline (40.176 × 144.450 um
 and 40.176 × 145.800 um) in the settings.
 
+**Status of main.** The 1 GHz top is signed off at main (run release_run_11,
+runs/release_run_11.rst): mlse_1g and mlse_1g_vt (`--release`) gave SIGNOFF
+PASS with setup +22.3 ps and hold +18.7 ps, and `make GRADE=1g checks` and
+`make GRADE=1g handoff` passed. The 900 MHz top is open: its first build
+failed sign-off's port skew item (56.7 ps against 55.6 ps), commit 9283650
+adds a port skew step to the top's ECO stage, and the rebuilt top has not
+been through sign-off. Its flat hold at FF is -0.1 ps (listed miss).
+
 Run release_run_10 (runs/release_run_10.rst) builds both grades at f051893
 from a clean clone. Its four tile designs gave SIGNOFF PASS, the Vt ECOs
 under `--release`: setup +40.9 ps and +33.8 ps at 900 MHz (closed and Vt
