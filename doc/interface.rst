@@ -233,12 +233,19 @@ applies the same set again.
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` low resets every ``ring_clk`` flop. Count as edge 1 the first
-rising edge of ``ring_clk`` at which ``ring_rst_n`` is low. A frame whose closing
-idle arrives at edge 1 is still executed and passed on whole. One whose idle
-arrives at edge 2 is executed, but only its header is passed on, so the next
-station drops it. ``ring_out_valid`` is low from edge 3 until the station passes
-on a frame after the reset.
+``ring_rst_n`` reaches the station through its two-flop synchronizer and resets
+its control flops: the holding registers, the commit's pending and request
+flags, the status request, DROP_COUNT and the ring output. The frame history,
+the set words of the pending and held commits, the status copy and the
+synchronizers have no reset. Once the reset has reached the station, none of
+them reaches an output before it is written again, except the status copy,
+whose reads the Register map describes.
+
+Count as edge 1 the first rising edge of ``ring_clk`` at which ``ring_rst_n``
+is low. A frame whose closing idle arrives at edge 1 is still executed and
+passed on whole. One whose idle arrives at edge 2 is executed, but only its
+header is passed on, so the next station drops it. ``ring_out_valid`` is low
+from edge 3 until the station passes on a frame after the reset.
 
 Count as edge 0 the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is
 high. The station takes a header at edge 2 or later. CTRL, ALPHA, P1, P2, the
