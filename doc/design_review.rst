@@ -222,7 +222,7 @@ build. Its findings and their cover:
        the tree (640 ps in, 750 ps out), and its Vt stage keeps the cells on
        those paths. The top's worst paths are listed by class.
      - flat timing in both modes at SS and FF (``make GRADE=1g checks``,
-       run ``release_run_9``: setup +14.1 ps, hold +5.0 ps, with the
+       run ``release_run_11``: setup +21.3 ps, hold +9.6 ps, with the
        views timed at a 100 ps input edge and limited to it), and the path classes
        in the top's run record (``top_1g_route``)
    * - DR-19

@@ -12,7 +12,11 @@ The views are those of the Vt ECO of each level, which is the design that
 is signed off. Release 1.2 is both grades at commit c8d8f27, signed off by
 run ``release_run_9``: take the views of either grade from a build of that
 commit. Release 1.0 (commit a5cef8d, run ``release_run_3``) was the
-900 MHz grade alone.
+900 MHz grade alone. Release 1.2 has three functional faults at the ports
+that main mends (Specification, RTL freeze). Main is signed off at every
+level of both grades by runs ``release_run_10`` to ``release_run_12`` but has
+not been built as a release from an empty folder; its views are those of a
+build of main.
 
 ``make handoff`` builds every view of the 900 MHz grade from the repository,
 the tile first, and ``make handoff GRADE=1g`` those of the 1 GHz grade under

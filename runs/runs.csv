@@ -107,3 +107,5 @@ release_run_10,mlse_tile_1g,signoff_vt,26.2,0.0,19.4,0,0,3389.7,25953,f051893
 release_run_10,mlse,final,38.2,0.0,13.6,0,0,3706.5,29168,f051893
 release_run_11,mlse_1g,signoff,22.3,0.0,18.7,0,0,3711.8,29280,6192ec8
 release_run_11,mlse_1g,signoff_vt,22.3,0.0,18.7,0,0,3711.8,29280,6192ec8
+release_run_12,mlse,signoff,33.2,0.0,18.8,0,0,3712.3,29247,deec35e
+release_run_12,mlse,signoff_vt,36.1,0.0,18.6,0,0,3712.3,29247,deec35e

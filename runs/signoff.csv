@@ -2,20 +2,20 @@ name,figure,value
 mlse,bench_cycles,23689
 mlse,bench_payload_per_cycle,7.25
 mlse,bench_survivor_depth,24
-mlse,cell_area_um2,3706.54
+mlse,cell_area_um2,3712.3
 mlse,core_area_um2,83836.2
 mlse,die_area_um2,84924.7
 mlse,excepted_endpoints,388
 mlse,exceptions,16
-mlse,hold_slack_ns,0.00161
+mlse,hold_slack_ns,0.018803
 mlse,max_delays_ns,6.722
 mlse,period_ns,1.111
-mlse,power_mw,149.881
-mlse,setup_slack_ns,0.03864
+mlse,power_mw,149.889
+mlse,setup_slack_ns,0.033227
 mlse,synth_cells,23197
 mlse,throughput_ratio,1
 mlse,timed_endpoints,15590
-mlse,wire_length_um,247670
+mlse,wire_length_um,247823
 mlse_1g,bench_cycles,23769
 mlse_1g,bench_payload_per_cycle,7.25
 mlse_1g,bench_survivor_depth,24
@@ -113,17 +113,17 @@ mlse_tile_vt,wire_length_um,113196
 mlse_vt,bench_cycles,23689
 mlse_vt,bench_payload_per_cycle,7.25
 mlse_vt,bench_survivor_depth,24
-mlse_vt,cell_area_um2,3706.54
+mlse_vt,cell_area_um2,3712.3
 mlse_vt,core_area_um2,83836.2
 mlse_vt,die_area_um2,84924.7
 mlse_vt,excepted_endpoints,388
 mlse_vt,exceptions,16
-mlse_vt,hold_slack_ns,0.00161
+mlse_vt,hold_slack_ns,0.018626
 mlse_vt,max_delays_ns,6.722
 mlse_vt,period_ns,1.111
-mlse_vt,power_mw,149.837
-mlse_vt,setup_slack_ns,0.038672
+mlse_vt,power_mw,149.601
+mlse_vt,setup_slack_ns,0.036092
 mlse_vt,synth_cells,23197
 mlse_vt,throughput_ratio,1
 mlse_vt,timed_endpoints,15590
-mlse_vt,wire_length_um,247670
+mlse_vt,wire_length_um,247823

@@ -12,27 +12,31 @@ coefficient unit (Levinson solve over blocks of 65,536 errors) and a
 register-ring station; the tile, `mlse_tile`, is hardened once and placed
 eight times.
 
-![routed top](runs/release_run_9_top.png)
+![routed top](runs/release_run_12_top.png)
 
-The 900 MHz top of run release_run_9 at c8d8f27; the 1 GHz top of the same
-run is runs/release_run_9_top_1g.png.
+The 900 MHz top of run release_run_12 at deec35e; the 1 GHz top of run
+release_run_11 is runs/release_run_11_top_1g.png.
 
-**Release 1.2 is commit c8d8f27, with both grades signed off by run
-`release_run_9` (runs/release_run_9.rst).** From a clean checkout of
-c8d8f27 with an empty build folder, both grades were built to GDS, the Vt
-ECOs included, and signed off side by side. All eight designs (tile and top
-of each grade, each closed and after the Vt ECO, the ECOs under
-`--release`) gave SIGNOFF PASS, `make checks` and `make GRADE=1g checks`
-passed every check (the 900 MHz checks on a second run: the first read the
-`mlse_vt` report while that run was still writing it, and `check-ir` failed
-for want of it), and `make handoff` built every view of both grades.
-The 900 MHz top's setup moved beyond the record's 2% (+31.4 to +63.6 ps),
-so its two designs' figures were recorded in that run (runs/signoff.csv),
-as the run record describes.
+**Main is signed off at every level of both grades, with the mends of three
+functional faults.** The figures below are those of this state of main: the
+four tile designs of run release_run_10 at f051893
+(runs/release_run_10.rst), the 1 GHz top of run release_run_11 at 6192ec8
+(runs/release_run_11.rst) and the 900 MHz top of run release_run_12 at
+deec35e (runs/release_run_12.rst). Commits after f051893 change no input of
+the tile's stages, and commits after 6192ec8 change no input of the 1 GHz
+top's stages other than its ECO stage, whose new step finds nothing to do
+there (below). All eight designs gave SIGNOFF PASS, the Vt ECOs under
+`--release`. `make GRADE=1g checks` passed, and so did every check of
+`make checks`, whose IR share check had to be run again once the 900 MHz
+sign-off reports were written; `make handoff` and `make GRADE=1g handoff`
+passed. These runs continued one build folder
+across the commits, each stage kept while its inputs were unchanged, and
+two steps of the top's ECO stage were run by hand on that stage's kept
+result (the run records say which). No clean build of main from an empty
+folder has been run, so this state is not a release.
 
-**Main after release 1.2 mends three functional faults (commits 9a49b89
-and bd49cca), and is not yet signed off at the top level.** Release 1.2 has these faults, seen
-at the top's ports in RTL simulation on legal input:
+Release 1.2 has these faults, seen at the top's ports in RTL simulation on
+legal input:
 
 - With windows back to back, the decision of the last payload step of each
   window came from the next window's starting metrics (commit 9a49b89
@@ -56,29 +60,20 @@ and the flow sized the tile's outline from its synthesized area, so commit
 f051893 holds each grade's tile to its frozen outline (40.176 × 144.450 um
 and 40.176 × 145.800 um) in the settings.
 
-**Status of main.** The 1 GHz top is signed off at main (run release_run_11,
-runs/release_run_11.rst): mlse_1g and mlse_1g_vt (`--release`) gave SIGNOFF
-PASS with setup +22.3 ps and hold +18.7 ps, and `make GRADE=1g checks` and
-`make GRADE=1g handoff` passed. The 900 MHz top is open: its first build
-failed sign-off's port skew item (56.7 ps against 55.6 ps), commit 9283650
-adds a port skew step to the top's ECO stage, and the rebuilt top has not
-been through sign-off. Its flat hold at FF is -0.1 ps (listed miss).
+The top's ECO stage ends with a port skew step (flow/eco_skew.sh, commits
+9283650 and deec35e): the 900 MHz top's first build failed sign-off's port
+skew item (56.7 ps against 55.6 ps) with eight input registers on one
+leaf, so the step drives each late port leaf from one level higher up the
+tree and repairs hold to the level's margin afterwards. At 1 GHz it finds
+no late leaf.
 
-Run release_run_10 (runs/release_run_10.rst) builds both grades at f051893
-from a clean clone. Its four tile designs gave SIGNOFF PASS, the Vt ECOs
-under `--release`: setup +40.9 ps and +33.8 ps at 900 MHz (closed and Vt
-ECO), +29.0 ps and +26.2 ps at 1 GHz, hold +19.4 ps in all four, routed
-utilization 60.8% and 60.7% (runs/release_run_10_tile.png and
-runs/release_run_10_tile_1g.png). `.ci/run` passed on clean clones of
-a91189d and f051893. The 900 MHz top was built and in its sign-off,
-and the 1 GHz top in its routed ECO, when this session had to land, so
-neither top is signed off at f051893, and the project's
-checks and hand-off views of that commit were not run. The figures below
-are those of release 1.2.
-
+**Release 1.2 is commit c8d8f27, with both grades signed off by run
+`release_run_9` (runs/release_run_9.rst)**, from a clean checkout with an
+empty build folder, the project's checks and the hand-off views included.
 **Release 1.1 is commit a3adda8** (run `release_run_5`, the 900 MHz grade
-and the 1 GHz tile), and **release 1.0 is commit a5cef8d** (run `release_run_3`, the 900 MHz
-grade). The flow repeats byte for byte at a fixed thread count.
+and the 1 GHz tile), and **release 1.0 is commit a5cef8d** (run
+`release_run_3`, the 900 MHz grade). The flow repeats byte for byte at a
+fixed thread count.
 
 The RTL was frozen at commit f235556 and serves both grades. Every change
 since, with its reason, is listed in the specification (RTL freeze). The
@@ -88,42 +83,42 @@ tiles are 40.176 × 145.800 um (5,857.7 um²).
 
 ## Targets and results
 
-Both columns are run `release_run_9` at commit c8d8f27 (runs/release_run_9.rst),
-a clean build of both grades with the project's checks on the same
-databases, and so are release 1.2's, before the changes of commits 9a49b89 and bd49cca. runs/runs.csv and the records beside it give every run. SRAM
-timing and power rest on the kit's typical-only views, so those paths and
-the drop are estimates.
+The 900 MHz column is run `release_run_10` for the tile (at f051893) and run
+`release_run_12` for the top (at deec35e); the 1 GHz column is run
+`release_run_10` for the tile and run `release_run_11` for the top (at
+6192ec8). The project's checks ran on the same databases. runs/runs.csv and
+the records beside it give every run. SRAM timing and power rest on the
+kit's typical-only views, so those paths and the drop are estimates.
 
 | target | specification | 900 MHz | 1 GHz |
 |---|---|---|---|
-| core clock, tile | the grade's clock at SS with OCV | setup +25.6 ps at SS, hold +18.9 ps at FF, both modes (mlse_tile_vt) | setup +20.3 ps at SS, hold +17.2 ps at FF, both modes (mlse_tile_1g_vt) |
-| core clock, top | the grade's clock at SS with OCV | setup +63.6 ps at SS, hold +19.9 ps at FF, both modes (mlse_vt) | setup +33.1 ps at SS, hold +18.7 ps at FF, both modes (mlse_1g_vt) |
-| flat timing across the levels | met in both modes | setup +25.6 ps at SS, hold +8.7 ps, both modes (own check) | setup +14.1 ps at SS, hold +5.0 ps, both modes (own check) |
+| core clock, tile | the grade's clock at SS with OCV | setup +33.8 ps at SS, hold +19.4 ps at FF, both modes (mlse_tile_vt) | setup +26.2 ps at SS, hold +19.4 ps at FF, both modes (mlse_tile_1g_vt) |
+| core clock, top | the grade's clock at SS with OCV | setup +36.1 ps at SS, hold +18.6 ps at FF, both modes (mlse_vt) | setup +22.3 ps at SS, hold +18.7 ps at FF, both modes (mlse_1g_vt) |
+| flat timing across the levels | met in both modes | setup +33.8 ps at SS, hold +9.1 ps, both modes (own check) | setup +21.3 ps at SS, hold +9.6 ps, both modes (own check) |
 | payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | 7.25 per cycle, goal throughput_ratio 1.0 (mlse_1g_vt) |
-| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists; tile: 7 runs on RTL and both netlists | the same, at 1 ns |
-| coverage | 90% of lines and branches | top 99.1% and 98.1%, tile 100% and 100% | top 99.5% and 98.4%, tile 100% and 100% |
+| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists, and 3 more on RTL (`make bench-extra`); tile: 7 runs on RTL and both netlists | the same, at 1 ns |
+| coverage | 90% of lines and branches | top 99.1% and 97.8%, tile 100% and 100% | top 99.5% and 98.1%, tile 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | top 86.7% and 85%, tile 90% and 70% | top 86.7% and 85%, tile 90% and 70% |
-| tile cells | about 22,000 | 23,667 synthesized, 24,807 placed | 23,667 synthesized, 25,337 placed |
-| top cells | about 15,000 | 23,178 synthesized, 29,155 placed | 23,178 synthesized, 28,826 placed |
-| SLVT share | at most 32% at each level | tile 11.7%, top 12.3% | tile 18.3%, top 11.2% |
-| RVT share | at least 30% at each level | tile 86.1%, top 83.5% | tile 76.6%, top 84.9% |
-| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +18.9 ps (tile), +19.9 ps (top) | worst hold +17.2 ps (tile), +18.7 ps (top) |
-| TT leakage, closed and after the Vt ECO | reported | tile 0.0515 and 0.0292 mW, top 1.079 and 1.073 mW | tile 0.0526 and 0.0457 mW, top 1.079 and 1.069 mW |
-| tile utilization | 59% routed | 59.2% | 59.5% |
+| tile cells | about 22,000 | 24,638 synthesized, 25,670 placed | 24,638 synthesized, 25,953 placed |
+| top cells | about 15,000 | 23,197 synthesized, 29,247 placed | 23,197 synthesized, 29,280 placed |
+| SLVT share | at most 32% at each level | tile 14.6%, top 4.3% | tile 14.5%, top 15.6% |
+| RVT share | at least 30% at each level | tile 82.2%, top 94.3% | tile 81.4%, top 78.2% |
+| no setup or hold violation after the Vt ECO | every mode and corner | worst hold +19.4 ps (tile), +18.6 ps (top) | worst hold +19.4 ps (tile), +18.7 ps (top) |
+| TT leakage, closed and after the Vt ECO | reported | tile 0.0481 and 0.0371 mW, top 1.084 and 1.047 mW | tile 0.0489 and 0.0379 mW, top 1.084 and 1.080 mW |
+| tile utilization | 59% routed | 60.8% | 60.7% |
 | channels between tiles | at most 10 um | 9.98 um | 9.98 um (the same tile pitch) |
 | outline | top 84,925 um²; tile from 59% | 84,925 and 5,803 um² | 84,925 um² (the same die) and 5,857.7 um² |
-| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.498% + 0.224%, VSS 1.788% + 0.207% | VDD 1.652% + 0.237%, VSS 1.980% + 0.239% |
-| power at the workload | reported | top 147.1 mW, of it 8 × 10.63 mW in the tiles | top 166.4 mW, of it 8 × 12.23 mW in the tiles |
+| static IR drop | 3% per rail, split 2% + 1% at 900 MHz and 2.4% + 0.6% at 1 GHz | VDD 1.498% + 0.212%, VSS 1.785% + 0.239% | VDD 1.654% + 0.224%, VSS 1.974% + 0.250% |
+| power at the workload | reported | top 149.6 mW, of it 8 × 10.95 mW in the tiles | top 167.1 mW, of it 8 × 12.27 mW in the tiles |
 | DRC, LVS | clean | clean at both levels | clean at both levels |
-| clock slew at TT | at most 60 ps (ASAP7) | top 32.5 ps, tile 24.2 ps | top 33.8 ps, tile 28.9 ps |
+| clock slew at TT | at most 60 ps (ASAP7) | top 43.6 ps, tile 18.6 ps | top 29.8 ps, tile 23.0 ps |
 | slew, capacitance, fanout | Liberty's limits | no violator at either level, the tiles' 100 ps input limit included | the same |
-| scan | full, every chain shifts | 6 chains of the top (22,487 flops), 4 of the tile (2,425), each flushed | the same |
+| scan | full, every chain shifts | 6 chains of the top (22,521 flops), 4 of the tile (2,429), each flushed | the same |
 
 The SLVT and RVT shares come from the project's Vt mix check on the Vt ECO's
 databases; the top's TT leakage includes the SRAMs' 1.03 mW and leaves out
-the tiles, which are counted at their own level. The top's SLVT share rose
-from 4.3% (release run 5) to 10.8% (release run 7) with the input-edge
-repair's buffers, and is 12.3% in release run 9.
+the tiles, which are counted at their own level. The 900 MHz top's Vt ECO
+swapped 5,944 cells back to RVT, so its SLVT share fell from 17.1% to 4.3%.
 
 ### Closed design and Vt ECO
 
@@ -135,66 +130,73 @@ views (DR-18).
 
 | figure | tile, closed | tile, Vt ECO | top, closed | top, Vt ECO |
 |---|---|---|---|---|
-| 900 MHz run (release_run_9) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
-| setup at SS | +39.8 ps | +25.6 ps | +63.6 ps | +63.6 ps |
-| hold at FF | +18.9 ps | +18.9 ps | +20.0 ps | +19.9 ps |
-| SLVT, RVT share | 21.2%, 71.6% | 11.7%, 86.1% | 13.6%, 77.8% | 12.3%, 83.5% |
-| TT leakage | 0.0515 mW | 0.0292 mW | 1.079 mW | 1.073 mW |
-| of it in the top's own cells | | | 0.0437 mW | 0.0395 mW |
-| power at the workload | 10.89 mW | 10.63 mW | 147.1 mW | 147.1 mW |
-| cells resized | | 3,580 | | 1,644 |
-| 1 GHz run (release_run_9) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g | mlse_1g_vt |
-| setup at SS | +20.3 ps | +20.3 ps | +33.1 ps | +33.1 ps |
-| hold at FF | +17.4 ps | +17.2 ps | +17.1 ps | +18.7 ps |
-| SLVT, RVT share | 21.0%, 70.7% | 18.3%, 76.6% | 13.7%, 78.0% | 11.2%, 84.9% |
-| TT leakage | 0.0526 mW | 0.0457 mW | 1.079 mW | 1.069 mW |
-| of it in the top's own cells | | | 0.0436 mW | 0.0361 mW |
-| power at the workload | 12.32 mW | 12.23 mW | 166.5 mW | 166.4 mW |
-| cells resized | | 1,492 | | 2,013 |
+| 900 MHz run (tile release_run_10, top release_run_12) | mlse_tile | mlse_tile_vt | mlse | mlse_vt |
+| setup at SS | +40.9 ps | +33.8 ps | +33.2 ps | +36.1 ps |
+| hold at FF | +19.4 ps | +19.4 ps | +18.8 ps | +18.6 ps |
+| SLVT, RVT share | 19.1%, 73.9% | 14.6%, 82.2% | 17.1%, 74.0% | 4.3%, 94.3% |
+| TT leakage | 0.0481 mW | 0.0371 mW | 1.084 mW | 1.047 mW |
+| of it in the top's own cells | | | 0.0527 mW | 0.0162 mW |
+| power at the workload | 11.08 mW | 10.95 mW | 149.9 mW | 149.6 mW |
+| cells resized | | 2,144 | | 5,944 |
+| 1 GHz run (tile release_run_10, top release_run_11) | mlse_tile_1g | mlse_tile_1g_vt | mlse_1g | mlse_1g_vt |
+| setup at SS | +29.0 ps | +26.2 ps | +22.3 ps | +22.3 ps |
+| hold at FF | +19.4 ps | +19.4 ps | +18.7 ps | +18.7 ps |
+| SLVT, RVT share | 19.1%, 73.1% | 14.5%, 81.4% | 17.1%, 74.4% | 15.6%, 78.2% |
+| TT leakage | 0.0489 mW | 0.0379 mW | 1.084 mW | 1.080 mW |
+| of it in the top's own cells | | | 0.0525 mW | 0.0483 mW |
+| power at the workload | 12.42 mW | 12.27 mW | 167.2 mW | 167.1 mW |
+| cells resized | | 2,142 | | 1,110 |
 
 The Vt shares and the top's own-cell leakage come from the project's Vt mix
 script (`scripts/vt_mix.py`): on the Vt ECO's databases as part of
 `make checks`, and on the closed databases by hand (`make report-vt-LEVEL
-CHECK_STAGE=closed/final`) in the same folder.
+CHECK_STAGE=closed/final`) in the same folder. Setup, hold and power are
+sign-off's figures; the release_run_12 record gives how the 900 MHz top's
+figures were made.
 
 ## Status
 
-Closed, both grades, at release 1.2 (run release_run_9 at c8d8f27): the specification,
-interface and design review (DR-1 to DR-19, each with its test or run), the
-reference model, the RTL of both levels at full size, the top's
-self-checking bench (12 runs) and the tile's own bench (7 runs), the
-constraints of both modes at both levels, one flow with settings per grade
-whose stages repeat byte for byte at a fixed thread count, both levels
-through scan, clock tree, routing, repair ECO, Vt ECO and GDS with all
+Closed, both grades, at main (runs release_run_10 to release_run_12, at the
+commits given above): the specification, interface and design review (DR-1
+to DR-19, each with its test or run), the reference model, the RTL of both
+levels at full size with the three mends since release 1.2, the top's
+self-checking bench (12 runs in sign-off and 3 more in `make bench-extra`)
+and the tile's own bench (7 runs), the constraints of both modes at both
+levels, one flow with settings per grade whose stages repeat byte for byte
+at a fixed thread count, both levels through scan, clock tree, routing,
+repair ECO (the top's with its port skew step), Vt ECO and GDS with all
 eight designs at SIGNOFF PASS, the Vt ECOs with their own sign-off against
 the frozen closed design under `--release`, the project's own checks on the
 same databases (flat timing across the levels, the routed floorplan and the
 views' input edges included), and the hand-off views of both grades.
-Nothing is listed in tb/pending. At f051893 the four tile designs are
-signed off (run release_run_10), and the three extra runs of the top's
-bench pass (15 runs in all, 12 of them in sign-off). The 1 GHz grade's floorplan is frozen: the
+Nothing is listed in tb/pending. The 1 GHz grade's floorplan is frozen: the
 released die of 412.128 × 206.064 um with its pins and pin order, and tiles
 of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with channels
 of 9.984 um. It is not in the grade's locked limits yet.
 
-Open, sign-off of main: the tops of both grades at f051893 (the changes
-of commits 9a49b89 and bd49cca), with the project's checks and the hand-off
-views of that commit.
+Open, release: main has not been built as a release from an empty folder.
+Its figures come from one build folder carried from f051893 to deec35e, and
+two steps of the top's ECO stage were run by hand on that stage's kept
+result: the skew step in release run 11 and its hold repair pass in release
+run 12, at eight threads. The 1 GHz top's ECO ran at six threads before the
+skew step joined the stage; a `make` rebuild runs that stage again at eight
+threads, and that rebuild has not been run. Release 1.2 keeps its three
+faults.
 
 Open, margins and method: the views leave out the tile's OCV derates, so
 only the flat check covers them (22.5 ps on the 1 GHz reset path in release
-run 6). The flat check's worst paths are now port paths (1 GHz: setup
-+14.1 ps on `det_error[40]`, hold +5.0 ps on `eq_sample[7]`), whose delays
+run 6). The flat check's worst hold paths are input port paths (900 MHz:
++9.1 ps on `eq_sample[46]`; 1 GHz: +9.6 ps on `eq_sample[16]`), whose delays
 count from the register nearest the clock's mean arrival over both levels;
-that register is another than sign-off's at the top alone, so the same
-paths read 11 to 19 ps more there, and no check examines which reference
-the integrating chip will use. In run release_run_5 the assembled bench's
+that register is another than sign-off's at the top alone, whose worst
+hold is +18.6 ps (900 MHz) and +18.7 ps (1 GHz), and no check examines which
+reference the integrating chip will use. In run release_run_5 the assembled bench's
 Verilator build of the 1 GHz netlists failed once at link time on a loaded
 machine and built on the next two tries; the cause was not found
-(runs/release_run_5.rst). It built at the first try in release runs 6 to 9.
-The tile's routed utilization at f051893 is 60.8% (900 MHz) and 60.7% (1 GHz)
-in the frozen outlines, inside the routed floorplan check's 59 ± 2% but
-above the 59% that the outlines were sized for.
+(runs/release_run_5.rst). It built at the first try in release runs 6 to 9
+and 11. The tile's routed utilization at f051893 is
+60.8% (900 MHz) and 60.7% (1 GHz) in the frozen outlines, inside the routed
+floorplan check's 59 ± 2% but above the 59% that the outlines were sized for.
 
 Open, none of it a sign-off item: the limits of the three extra runs (the
 power-up states are Verilator seeds, which another Verilator version may
