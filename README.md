@@ -210,7 +210,9 @@ grades), listed in doc/verification.rst; the limits of the hand-off checks
 (the hand-off SDC is compared with the flow's at SS only, the tile's SPEF is
 read by no hand-off check, the merged GDS has no DRC or LVS beyond each
 level's sign-off run, and the LEF is not compared with the GDS), listed in
-doc/integration.rst. The top's cell count is over the plan's estimate,
+doc/integration.rst. By reasoning only and untested, a `ring_rst_n` pulse of
+one `ring_clk` edge, shorter than the 4 cycles that the integration notes
+require, could leave the status crossing in a rhythm of two cycles. The top's cell count is over the plan's estimate,
 mostly from the coefficient unit's 24 products, the seed queue, scan, hold
 buffers and the tile-input repair (see the run records).
 
