@@ -13,10 +13,12 @@ is signed off. Release 1.2 is both grades at commit c8d8f27, signed off by
 run ``release_run_9``: take the views of either grade from a build of that
 commit. Release 1.0 (commit a5cef8d, run ``release_run_3``) was the
 900 MHz grade alone. Release 1.2 has three functional faults at the ports
-that main mends (Specification, RTL freeze). Main is signed off at every
-level of both grades by runs ``release_run_10`` to ``release_run_12`` but has
-not been built as a release from an empty folder; its views are those of a
-build of main.
+that main mends (Specification, RTL freeze). Main is not signed off: no run
+of ``make signoff`` from a clean checkout of main has been made. Each level
+of main gave SIGNOFF PASS on databases kept across commits in runs
+``release_run_10`` to ``release_run_12``, two steps of the top's ECO stage
+there run by hand, and the 1 GHz top that main's flow builds has not been
+built. A build of main gives views that no sign-off run has read.
 
 ``make handoff`` builds every view of the 900 MHz grade from the repository,
 the tile first, and ``make handoff GRADE=1g`` those of the 1 GHz grade under

@@ -17,23 +17,25 @@ eight times.
 The 900 MHz top of run release_run_12 at deec35e; the 1 GHz top of run
 release_run_11 is runs/release_run_11_top_1g.png.
 
-**Main is signed off at every level of both grades, with the mends of three
-functional faults.** The figures below are those of this state of main: the
-four tile designs of run release_run_10 at f051893
-(runs/release_run_10.rst), the 1 GHz top of run release_run_11 at 6192ec8
-(runs/release_run_11.rst) and the 900 MHz top of run release_run_12 at
-deec35e (runs/release_run_12.rst). Commits after f051893 change no input of
-the tile's stages, and commits after 6192ec8 change no input of the 1 GHz
-top's stages other than its ECO stage, whose new step finds nothing to do
-there (below). All eight designs gave SIGNOFF PASS, the Vt ECOs under
-`--release`. `make GRADE=1g checks` passed, and so did every check of
-`make checks`, whose IR share check had to be run again once the 900 MHz
-sign-off reports were written; `make handoff` and `make GRADE=1g handoff`
-passed. These runs continued one build folder
-across the commits, each stage kept while its inputs were unchanged, and
-two steps of the top's ECO stage were run by hand on that stage's kept
-result (the run records say which). No clean build of main from an empty
-folder has been run, so this state is not a release.
+**Main is not signed off.** The requirements (Sign-off) sign a design off
+when one run of `make signoff` from a clean checkout rebuilds every level to
+GDS, ECOs included, gives SIGNOFF PASS at every level and passes the
+project's checks. No such run of main has been made. What main has is a
+SIGNOFF PASS of each level on kept databases: the four tile designs in run
+release_run_10 at f051893 (runs/release_run_10.rst), the 1 GHz top in run
+release_run_11 at 6192ec8 (runs/release_run_11.rst) and the 900 MHz top in
+run release_run_12 at deec35e (runs/release_run_12.rst), the Vt ECOs under
+`--release`, with `make checks`, `make GRADE=1g checks` and the hand-off of
+both grades passing on the same databases (the 900 MHz IR share check only
+when run again once the 900 MHz sign-off reports were written). These runs
+continued one build folder across the commits, each stage kept while its
+inputs were unchanged, and two steps of the top's ECO stage were run by hand
+on that stage's kept result (the run records say which). The 1 GHz top that
+main's flow builds has not been built: its kept database comes from an ECO
+stage run at six threads before the port skew step joined that stage, and a
+`make` rebuild runs the stage again at eight threads, which gives another
+database. The figures below are those per-level results, not a sign-off of
+main.
 
 Release 1.2 has these faults, seen at the top's ports in RTL simulation on
 legal input:
@@ -165,22 +167,29 @@ and the tile's own bench (7 runs), the constraints of both modes at both
 levels, one flow with settings per grade whose stages repeat byte for byte
 at a fixed thread count, both levels through scan, clock tree, routing,
 repair ECO (the top's with its port skew step), Vt ECO and GDS with all
-eight designs at SIGNOFF PASS, the Vt ECOs with their own sign-off against
+eight designs at SIGNOFF PASS on kept databases (not a sign-off of main,
+above), the Vt ECOs with their own sign-off against
 the frozen closed design under `--release`, the project's own checks on the
 same databases (flat timing across the levels, the routed floorplan and the
 views' input edges included), and the hand-off views of both grades.
-Nothing is listed in tb/pending. The 1 GHz grade's floorplan is frozen: the
+No check of sign-off is listed in tb/pending. The 1 GHz grade's floorplan is frozen: the
 released die of 412.128 × 206.064 um with its pins and pin order, and tiles
 of 40.176 × 145.800 um (5,857.7 um²) at a pitch of 50.160 um, with channels
 of 9.984 um. It is not in the grade's locked limits yet.
 
-Open, release: main has not been built as a release from an empty folder.
-Its figures come from one build folder carried from f051893 to deec35e, and
-two steps of the top's ECO stage were run by hand on that stage's kept
-result: the skew step in release run 11 and its hold repair pass in release
-run 12, at eight threads. The 1 GHz top's ECO ran at six threads before the
-skew step joined the stage; a `make` rebuild runs that stage again at eight
-threads, and that rebuild has not been run. Release 1.2 keeps its three
+Open, release: main is not signed off, since no run of `make signoff` or
+`make signoff-1g` from a clean checkout of main has been made. Its figures
+come from one build folder carried from f051893 to deec35e, and two steps of
+the top's ECO stage were run by hand on that stage's kept result: the skew
+step in release run 11 and its hold repair pass in release run 12, at eight
+threads. The 1 GHz top's ECO ran at six threads before the skew step joined
+the stage; a `make` rebuild runs that stage again at eight threads, and that
+rebuild has not been run, so the 1 GHz top of main's flow has not been built.
+Each grade's missing clean run stands in tb/pending as a row of its own
+(`make-signoff`, `make-signoff-1g`). The requirements name signoff/pending
+for such rows, but tb/pending is locked and sign-off reads one list only, so
+the rows stand there.
+Release 1.2 keeps its three
 faults.
 
 Open, margins and method: the views leave out the tile's OCV derates, so
