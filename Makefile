@@ -133,7 +133,8 @@ $(B)/$(1)/stamps/eco: $(B)/$(1)/route.odb constraints/$(1).func.sdc flow/eco_sta
   $(CORNER_COMMON) $(STAGE_COMMON) $$(call grade_settings,$(1)) $$(BLOCK_VIEWS_$(1)) FORCE | $(B)/$(1)/stamps
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 $(B)/$(1)/eco.odb: $(B)/$(1)/stamps/eco
-	$$(call run,$(1),eco,$$($(1)_ENV) flow/eco_stage.sh $$(OPENROAD) $$(if $$(ECO_SKEW_$(1)),&& flow/eco_skew.sh $$(OPENROAD)))
+	$$(call run,$(1),eco,$$($(1)_ENV) flow/eco_stage.sh $$(OPENROAD) $$(if $$(ECO_SKEW_$(1)),&& \
+	  $$($(1)_ENV) flow/eco_skew.sh $$(OPENROAD)))
 
 # Vt recovery: logic cells with setup slack to spare go back to RVT
 $(B)/$(1)/stamps/vt: $(B)/$(1)/eco.odb constraints/$(1).func.sdc flow/vt.tcl \
