@@ -109,3 +109,7 @@ release_run_11,mlse_1g,signoff,22.3,0.0,18.7,0,0,3711.8,29280,6192ec8
 release_run_11,mlse_1g,signoff_vt,22.3,0.0,18.7,0,0,3711.8,29280,6192ec8
 release_run_12,mlse,signoff,33.2,0.0,18.8,0,0,3712.3,29247,deec35e
 release_run_12,mlse,signoff_vt,36.1,0.0,18.6,0,0,3712.3,29247,deec35e
+release_run_13,mlse_tile,signoff,40.9,0.0,19.4,0,0,3361.9,25670,40a13c4
+release_run_13,mlse_tile,signoff_vt,33.8,0.0,19.4,0,0,3361.9,25670,40a13c4
+release_run_13,mlse_tile_1g,signoff,29.0,0.0,19.4,0,0,3389.7,25953,40a13c4
+release_run_13,mlse_tile_1g,signoff_vt,26.2,0.0,19.4,0,0,3389.7,25953,40a13c4

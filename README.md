@@ -20,7 +20,13 @@ release_run_11 is runs/release_run_11_top_1g.png.
 **Main is not signed off.** The requirements (Sign-off) sign a design off
 when one run of `make signoff` from a clean checkout rebuilds every level to
 GDS, ECOs included, gives SIGNOFF PASS at every level and passes the
-project's checks. No such run of main has been made. What main has is a
+project's checks. No such run of main has ended. Release run 13
+(runs/release_run_13.rst), a clean build of main begun at 40a13c4, gave
+SIGNOFF PASS for the four tile designs, with the same figures as release
+run 10 and the databases compared byte for byte equal to its, and found that `make` ran the top's port skew step without
+the level's variables, so the top's ECO stage failed; commit a86ab35 mends
+the recipe. The tops' ECO stages were being built again at a86ab35 when the
+session landed, so neither top is built by a clean run. What main has is a
 SIGNOFF PASS of each level on kept databases: the four tile designs in run
 release_run_10 at f051893 (runs/release_run_10.rst), the 1 GHz top in run
 release_run_11 at 6192ec8 (runs/release_run_11.rst) and the 900 MHz top in
@@ -185,6 +191,10 @@ step in release run 11 and its hold repair pass in release run 12, at eight
 threads. The 1 GHz top's ECO ran at six threads before the skew step joined
 the stage; a `make` rebuild runs that stage again at eight threads, and that
 rebuild has not been run, so the 1 GHz top of main's flow has not been built.
+Release run 13 (a clean build begun at 40a13c4) signed off the tiles,
+found the ECO recipe's fault that a86ab35 mends, and was stopped at landing
+with both tops in their ECO stage; the tops, their sign-off, `make checks`
+and `make handoff` of both grades remain to be run.
 Each grade's missing clean run stands in tb/pending as a row of its own
 (`make-signoff`, `make-signoff-1g`). The requirements name signoff/pending
 for such rows, but tb/pending is locked and sign-off reads one list only, so
