@@ -112,7 +112,8 @@ repository that covers it. Bench runs are named by their plusargs (for example
      - A search over all read phases bounds the queue at three after a write
        and four with the arriving beat. A beat is written one cycle after it
        arrives at the earliest.
-     - bench ``test=one_bank``
+     - bench ``test=one_bank``, and ``test=read_phases`` at each of the
+       eight read phases
 
 Second review
 -------------

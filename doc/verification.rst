@@ -74,13 +74,16 @@ Extra runs
 ----------
 
 The sign-off command takes at most twelve runs of a bench, so three more runs
-of the same bench are run by ``make bench-extra`` (part of ``make ci``), which
-builds the bench with Verilator and runs each of them at 1.111 ns and 1 ns.
-They are also listed as an extra bench in the top's sign-off configurations,
-where they count for coverage and mutants outside a release run. Each was
-seen to fail on the RTL before its change (Specification, RTL freeze), and
-the sign-off command's ``faults`` check plants each old RTL again
-(``tests/cases/faults/``) and expects its run to fail.
+of the same bench, and the run of a second bench of the top
+(``tb/mlse_phase_tb.sv``), are run by ``make bench-extra`` (part of ``make
+ci``), which builds both benches with Verilator and runs each run at 1.111 ns
+and 1 ns. They are also listed as extra benches in the top's sign-off
+configurations, where they count for coverage and mutants outside a release
+run. The first three were each seen to fail on the RTL before its change
+(Specification, RTL freeze), and the sign-off command's ``faults`` check
+plants each old RTL again (``tests/cases/faults/``) and expects its run to
+fail. The read phase run has a planted fault of its own, described below the
+table.
 In the CI run of f051893 the top's coverage with the extra runs was 99.6% of
 lines and 99.4% of branches, and 99.1% and 97.8% with the twelve runs alone,
 which is what binds at a release. The merge of a CLEAR alone into a pending
@@ -110,6 +113,19 @@ run                     what it checks
                         of a stream, with one to six idle ring cycles before the LOAD
                         and one or two before the second CLEAR, each set due from the
                         first window not yet dispatched
+``test=read_phases``    the ``power_up`` case eight times, each time after a core
+                        reset and with its first beat at edge 18 + k for k = 0 to 7,
+                        so that the stream meets each phase of the read slots. The
+                        first nine windows are paced as in ``test=one_bank`` (window
+                        starts 41 cycles apart at D = 24), then a beat follows every
+                        cycle. Every stream must match the model, 986 beats each.
+                        Before each stream 1,024 beats of noise overwrite the whole
+                        sample buffer, and their output is not judged, because the
+                        SRAMs keep their contents through a core reset and a lost
+                        write would otherwise read back the same beat of the
+                        previous stream. This is the only run of a second bench,
+                        ``tb/mlse_phase_tb.sv``, which uses no ring frame, so every
+                        stream runs with the reset set.
 ======================= ==============================================================
 
 Before the changes, ``test=back_to_back`` failed at beat 28 of window 0 (lane
@@ -125,6 +141,18 @@ LOAD is not tested. It would show only in a sticky status bit, and no run
 sets one before such a sequence. The power-up states depend on how Verilator maps a seed to
 power-up values, so another Verilator version may need a new search of seeds.
 The runs were made at D = 24 only.
+
+``test=one_bank`` starts its stream at one phase of the read slots, at which
+the write queue never holds more than two beats. In ``test=read_phases`` only
+the stream whose first beat comes at edge 18 fills the queue to three held
+beats and the arriving one, and writes from the second entry while the queue
+is full (seen with a probe on the queue in a build that was not committed).
+The fault ``tests/cases/faults/queue_shift.patch`` leaves the second entry in
+place after it is written, so that a full queue loses its third entry. It
+passes the twelve runs of the sign-off bench and the three extra runs of
+that bench, and fails ``test=read_phases`` at beat 276 (window 9) of the
+stream at edge 18 at 1.111 ns, and at beat 275 at 1 ns. The ``faults`` check
+plants it with ``make bench-run TEST=read_phases``.
 
 The model has its own tests (``tests/test_model.py``): noise-free input, the
 cold start of a window against a variant with equal starting metrics, the

@@ -41,6 +41,12 @@ top = "mlse_tb"
 files = ["tb/mlse_tb.sv"]
 plusargs = ["+test=power_up +verilator+rand+reset+2 +verilator+seed+17", "+test=back_to_back", "+test=commit_merge"]
 
+# The one-bank stream at each of the eight read phases, after a core reset
+[[extra_bench]]
+top = "mlse_phase_tb"
+files = ["tb/mlse_phase_tb.sv"]
+plusargs = ["+test=read_phases"]
+
 [[fault]]
 name = "power_up_take"
 patch = "tests/cases/faults/power_up.patch"
@@ -58,3 +64,9 @@ name = "commit_replaced"
 patch = "tests/cases/faults/commit_merge.patch"
 command = "make bench-run TEST=commit_merge"
 says = "[bench] FAIL commit_merge"
+
+[[fault]]
+name = "queue_gap_kept"
+patch = "tests/cases/faults/queue_shift.patch"
+command = "make bench-run TEST=read_phases"
+says = "[bench] FAIL read_phases"

@@ -104,7 +104,7 @@ kit's typical-only views, so those paths and the drop are estimates.
 | core clock, top | the grade's clock at SS with OCV | setup +36.1 ps at SS, hold +18.6 ps at FF, both modes (mlse_vt) | setup +22.3 ps at SS, hold +18.7 ps at FF, both modes (mlse_1g_vt) |
 | flat timing across the levels | met in both modes | setup +33.8 ps at SS, hold +9.1 ps, both modes (own check) | setup +21.3 ps at SS, hold +9.6 ps, both modes (own check) |
 | payload throughput | 8·(256−D)/256 per cycle | 7.25 per cycle at D = 24, goal throughput_ratio 1.0 (mlse_vt) | 7.25 per cycle, goal throughput_ratio 1.0 (mlse_1g_vt) |
-| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists, and 3 more on RTL (`make bench-extra`); tile: 7 runs on RTL and both netlists | the same, at 1 ns |
+| bit-exact against the model | every output beat | top: 12 bench runs on RTL, synthesized and final netlists, and on the assembled final netlists, and 3 more runs and the read phase bench on RTL (`make bench-extra`); tile: 7 runs on RTL and both netlists | the same, at 1 ns |
 | coverage | 90% of lines and branches | top 99.1% and 97.8%, tile 100% and 100% | top 99.5% and 98.1%, tile 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | top 86.7% and 85%, tile 90% and 70% | top 86.7% and 85%, tile 90% and 70% |
 | tile cells | about 22,000 | 24,638 synthesized, 25,670 placed | 24,638 synthesized, 25,953 placed |
@@ -168,10 +168,11 @@ Closed, both grades, at main (runs release_run_10 to release_run_12, at the
 commits given above): the specification, interface and design review (DR-1
 to DR-19, each with its test or run), the reference model, the RTL of both
 levels at full size with the three mends since release 1.2, the top's
-self-checking bench (12 runs in sign-off and 3 more in `make bench-extra`)
-and the tile's own bench (7 runs), the constraints of both modes at both
-levels, one flow with settings per grade whose stages repeat byte for byte
-at a fixed thread count, both levels through scan, clock tree, routing,
+self-checking bench (12 runs in sign-off and 3 more in `make bench-extra`),
+the top's read phase bench (one run in `make bench-extra`, the one-bank
+stream at each of the eight read phases), the tile's own bench (7 runs),
+the constraints of both modes at both levels, one flow with settings per
+grade whose stages repeat byte for byte at a fixed thread count, both levels through scan, clock tree, routing,
 repair ECO (the top's with its port skew step), Vt ECO and GDS with all
 eight designs at SIGNOFF PASS on kept databases (not a sign-off of main,
 above), the Vt ECOs with their own sign-off against
@@ -248,7 +249,7 @@ pytest, and OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
 | `make handoff` | the top's GDS and LEF, SS and FF Liberty, both levels' netlists and SPEF, an SDC of each mode with the port delays as numbers, and the pin order, with the pin-order and SDC checks |
 | `make -j 2 signoff` | both levels of the 900 MHz grade from a clean checkout, the whole sign-off of each level's closed design and Vt ECO (the ECO under the release bars), then `make checks` (hours) |
 | `make -j 2 signoff-1g` | the same for the 1 GHz grade |
-| `make bench-extra`, `make bench-run TEST=name` | the top bench's runs beyond sign-off's twelve (`test=power_up` at 14 power-up states and all ones, `test=back_to_back`, `test=commit_merge`, at 1.111 and 1 ns), or one run |
+| `make bench-extra`, `make bench-run TEST=name` | the top bench's runs beyond sign-off's twelve (`test=power_up` at 14 power-up states and all ones, `test=back_to_back`, `test=commit_merge`) and the read phase bench's `test=read_phases`, at 1.111 and 1 ns, or one run |
 | `make checks` | the project's own checks: scan shift, Vt mix, four-state, flat timing, IR-drop shares, the bench on the assembled final netlists, pin order, hand-off SDC, the gate-enable mutants against the assertions, and routed utilization and channels |
 | `make report-eco-access-LEVEL` | the nets of a routed level whose wires end on a pin in a global-route cell without that pin's access point, or whose points on a pin lie in different cells (runs/eco_access.rst) |
 | `python3 model/gen_cases.py`, `python3 model/gen_tile_cases.py` | regenerate the test vectors of the top and the tile from the model |
